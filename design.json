@@ -50,7 +50,8 @@
       "+test=reset_core",
       "+test=reset_fill",
       "+test=reset_both",
-      "+test=drops"
+      "+test=drops",
+      "+test=lag"
     ]
   },
   "spec": "doc/plan.rst",

@@ -145,16 +145,25 @@ at commit 3ed3825).
        non-quad requests and the FIFO depth.
      - run ``synth-top-2`` (28,314 cells) and all bench runs
    * - R14
-     - Mutation found weaknesses of the bench. Five of 30 mutants survive:
-       a busy-slot bit of the issue queue and partition 0's ``rd_done`` stuck
-       at 1 (both only change when a replacement or a table write waits, and
-       partition 0 never lags the others in any run), a lost reset on a row
-       sequencer address register, a tap macro's chip enable stuck at 1, and
-       ``scan_mode`` stuck at 0 in the core reset synchronizer.
+     - Mutation found weaknesses of the bench. After a first round of
+       tests, five of 30 mutants still survived: a busy-slot bit of the
+       issue queue stuck at 1, partition 0's ``rd_done`` stuck at 1, a lost
+       reset on a row sequencer address register, a tap macro's chip enable
+       stuck at 1, and ``scan_mode`` stuck at 0 in the output term of the
+       core reset synchronizer. The scan check raised ``scan_mode`` before
+       the reset, so the synchronizer's stages never cleared and the output
+       term was never needed.
      - medium
-     - The bench now holds ``res_ready`` low in long bursts, checks that
-       ``scan_mode`` releases the core reset, and the ``config`` run rewrites
-       the tables right behind quads and covers every coordinate and scale
-       bit. That caught the result buffer's spare entry and a scale product
-       bit. The rest stand in the pending list (the check needs 26).
-     - ``signoff run --only mutants`` (25 of 30 caught, listed as pending)
+     - The bench holds ``res_ready`` low in long bursts, and the ``config``
+       run rewrites the tables right behind quads and covers every
+       coordinate and scale bit. The ``drops`` run also raises ``scan_mode``
+       during a reset and requires ``req_ready`` one register edge later.
+       Every run holds the tap macro reads to the row reads of the pixels
+       sent. The ``lag`` run puts one partition behind the others in front
+       of a table rewrite and of replacing tiles. Two mutants survive,
+       because nothing that the specification states shows them at a port
+       or a macro pin. The busy bit stuck at 1 only makes a replacing beat
+       0 wait longer, and fills are not timed. The lost reset changes only
+       the tap macros' address pins while their chip enable is low.
+     - ``signoff run --only mutants`` (28 of 30 and 20 of 20 caught),
+       ``drops`` and ``lag`` runs (pass)

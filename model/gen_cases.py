@@ -662,6 +662,66 @@ def drops():
     return Run("drops", Phase(stream.requests, fills, [surface]))
 
 
+def lag():
+    surface = Surface(103)
+    phase_table = spline_phase_table()
+    stream = Stream()
+    stream.tables(phase_table, parabolic_range_table(24))
+    stream.descriptor(256, 256, ONE, ONE)
+
+    # shared tiles (1,0) to (3,0) in depth half 0, and tile (0,0)
+    for x in (24, 40, 56):
+        stream.quad(x, 8)
+    stream.quad(8, 4)
+
+    # Part 1. Pixel 0 of each request reads tile (0,1) in depth half 1 while tiles
+    # (1,1) to (3,1) are written there, so partition 0 falls several pixels behind
+    # the others and the table rewrite behind the requests waits for its rd_done
+    # alone.
+    drained = len(stream.requests)
+    for n in range(6):
+        stream.request([(8 + n % 3, 24 + n // 3), (40 + n, 8), (56 - n, 8), (24 + n, 8)])
+    start = len(stream.requests)
+    rising_table = [32 + 7 * difference for difference in range(32)]
+    for difference in range(32):
+        stream.packet(RANGE_TABLE + difference, rising_table[difference])
+    for tap in range(4):
+        stream.packet(PHASE_TABLE + tap, phase_table[0][3 - tap])
+    rewrite = (drained, start, len(stream.requests))
+    for x in (24, 40, 56):
+        stream.quad(x, 24)
+
+    # Part 2. Pixel k alone reads a tile that the front end replaces as soon as it
+    # has counted the pass. The pixel waits behind two others in its partition's
+    # queue, and the passes at the head read other slots, so only that pixel keeps
+    # the replacing beat 0 waiting. Over four rounds each partition takes the lone
+    # pixel after every count of earlier requests modulo 4, and the two tiles of
+    # each slot change places every round.
+    lone = [((8, 4), (72, 4)), ((24, 17), (88, 17)), ((8, 17), (72, 17)), ((56, 17), (120, 17))]
+    shared = [(44, 8), (50, 8), (54, 8), (46, 8)]
+    replaced = []
+    for round_number in range(4):
+        for k in range(4):
+            while sum(1 for entry in stream.requests if not entry.config) % 4 != (round_number + k) % 4:
+                stream.quad(42, 8)
+            for n in range(8):
+                stream.quad(40 + 2 * n, 8)
+            first, second = lone[k] if round_number % 2 == 0 else lone[k][::-1]
+            pixels = list(shared)
+            pixels[k] = first
+            index = stream.request(pixels)
+            for n in range(4):
+                stream.quad(48 + 2 * n, 8)
+            stream.quad(*second)
+            replaced.append((index, k, first, second))
+
+    fills = planned_fills(stream.requests, [surface])
+    run = Run("lag", Phase(stream.requests, fills, [surface]))
+    run.figures["rewrite"] = rewrite
+    run.figures["replaced"] = replaced
+    return run
+
+
 # CHECKS
 
 def direct_results(requests, surfaces, counts=None):
@@ -759,6 +819,52 @@ def check_invalidate(run):
     return changed, len(considered)
 
 
+class MovedTile:
+    """A surface that shows in one tap tile the texels of another."""
+
+    def __init__(self, surface, tile, source):
+        self.surface = surface
+        self.tile = tile
+        self.shift = (16 * (source[0] - tile[0]), 16 * (source[1] - tile[1]))
+
+    def texel(self, x, y):
+        if (x >> 4, y >> 4) == self.tile:
+            return self.surface.texel(x + self.shift[0], y + self.shift[1])
+        return self.surface.texel(x, y)
+
+    def guide(self, x, y):
+        return self.surface.guide(x, y)
+
+
+def check_lag(run):
+    """The lagging pixel must read other weights under the rewritten tables and other texels from the new tile."""
+    requests = run.phase.requests
+    surface = run.phase.surfaces[0]
+    results = run.phase.results
+
+    def result_number(index):
+        return sum(1 for entry in requests[:index] if not entry.config)
+
+    drained, start, end = run.figures["rewrite"]
+    early = requests[:drained] + requests[start:end] + requests[drained:start] + requests[end:]
+    rewritten = direct_results(early, [surface])
+    for number in range(result_number(drained), result_number(start)):
+        if rewritten[number].pixels[0] == results[number].pixels[0]:
+            raise ModelError("lag: pixel 0 of result %d ahead of the table rewrite reads no changed entry" % number)
+
+    # At scale 1.0 the footprint starts one texel up and left of the pixel.
+    def tile(pixel):
+        return (pixel[0] - 1) >> 4, (pixel[1] - 1) >> 4
+
+    for index, k, first, second in run.figures["replaced"]:
+        number = result_number(index)
+        moved = MovedTile(surface, tile(first), tile(second))
+        if direct_results(requests, [moved])[number].pixels[k] == results[number].pixels[k]:
+            raise ModelError("lag: pixel %d of request entry %d gives the same result from the replacing tile"
+                             % (k, index))
+    return len(run.figures["replaced"])
+
+
 def check_rewrites(run):
     """The requests ahead of each table rewrite must give other results under the new tables."""
     requests = run.phase.requests
@@ -831,7 +937,7 @@ def run_files(run, taps):
 def build(taps):
     runs = [workload(taps), misses(), config(), backpressure(), borders(), nonquad(), invalidate(),
             reset_run("reset_core", RESET_CORE, False), reset_run("reset_fill", RESET_FILL, True),
-            reset_run("reset_both", RESET_BOTH, False), drops()]
+            reset_run("reset_both", RESET_BOTH, False), drops(), lag()]
 
     for run in runs:
         timeline = evaluate(run.name, run.phase, taps, run.ready)
@@ -849,6 +955,8 @@ def build(taps):
             check_invalidate(run)
         if run.name == "config":
             check_rewrites(run)
+        if run.name == "lag":
+            check_lag(run)
         if run.name in TOP_RUNS:
             check_colours(run.name, run.phase)
         if run.reset:

@@ -15,6 +15,7 @@ module sampler_tb;
   localparam int  IDLE_LIMIT     = 4000;  // core cycles with no transfer on any port
   localparam int  DRAIN_CYCLES   = 64;
   localparam real FILL_PERIOD_NS = 1.25;
+  localparam int  MACROS_PER_READ = 4;    // both slices of one depth half in both word columns
 
   typedef struct packed {
     int request_base;
@@ -147,6 +148,12 @@ module sampler_tb;
   logic reset_released;   // the power-on reset has ended
   logic link_open;        // transfers count only with both reset inputs high
 
+  // TAP MACRO READS
+  longint unsigned tap_reads_base;   // reads before the power-on reset ended
+  longint          pixels_sent;      // pixels of the passes counted on req_issued
+  int              pass_entry;       // request entry of the next pass
+  int              pass_pixel;       // next pass of a request that is not a quad
+
   // FIGURES
   int request0_cycle;
   int first_valid_cycle;
@@ -203,6 +210,27 @@ module sampler_tb;
       end
     end
     return passes;
+  endfunction
+
+  // Passes issue in request order, a quad as one pass of four pixels and any
+  // other request as four passes of one.
+  function automatic int next_pass_pixels();
+    logic [127:0] entry;
+    while (pass_entry < current.request_count && request_memory[current.request_base + pass_entry][104]) begin
+      pass_entry++;
+    end
+    if (pass_entry >= current.request_count) return 4;
+    entry = request_memory[current.request_base + pass_entry];
+    if (is_quad(entry[103:0])) begin
+      pass_entry++;
+      return 4;
+    end
+    pass_pixel++;
+    if (pass_pixel == 4) begin
+      pass_pixel = 0;
+      pass_entry++;
+    end
+    return 1;
   endfunction
 
   function automatic longint least_common_multiple(input longint a, input longint b);
@@ -513,6 +541,8 @@ module sampler_tb;
     fills_done        = 1'b0;
     results_received  = 0;
     issued_passes     = 0;
+    pass_entry        = 0;
+    pass_pixel        = 0;
     fork
       play_requests(phase_number, layout);
       play_fills(phase_number, layout);
@@ -574,6 +604,7 @@ module sampler_tb;
     sweep_start_ps = now_ps();
     pulse_reset(2'b11);
     reset_released = 1'b1;
+    tap_reads_base = fakeram7_128x64_activity::reads;
     start_phase(layout_a, reset_repetitions > 1 ? "phase A1" : "phase A", 1'b1);
 
     // Every repetition replays phase A from reset at the same clock phases, so that only the
@@ -608,6 +639,8 @@ module sampler_tb;
   // Scan mode holds both reset synchronizers released.
   task automatic check_scan_reset();
     phase_label = "scan reset";
+
+    // scan_mode ahead of the reset inputs
     @(negedge clk_core);
     scan_mode = 1'b1;
     @(posedge clk_core);
@@ -618,6 +651,19 @@ module sampler_tb;
       @(posedge clk_core);
       if (!req_ready) fail("req_ready low in reset with scan_mode high");
     end
+
+    // scan_mode during a reset
+    @(negedge clk_core);
+    scan_mode = 1'b0;
+    #(reset_hold_ns);
+    @(negedge clk_core);
+    scan_mode = 1'b1;
+    @(posedge clk_core);
+    repeat (2 * RESET_CYCLES - 1) begin
+      @(posedge clk_core);
+      if (!req_ready) fail("req_ready low from the second core cycle after scan_mode rose in reset");
+    end
+
     @(negedge clk_core);
     scan_mode = 1'b0;
     @(posedge clk_core);
@@ -636,6 +682,10 @@ module sampler_tb;
     fill_handshakes      = 0;
     fill_handshakes_seen = 0;
     idle_cycles          = 0;
+    tap_reads_base       = 0;
+    pixels_sent          = 0;
+    pass_entry           = 0;
+    pass_pixel           = 0;
     core_quiet_left      = 0;
     ready_due            = 1'b0;
     core_awake           = 1'b0;
@@ -664,8 +714,9 @@ module sampler_tb;
     int drops;
     passes = expected_passes(current);
     drops  = expected_drops(current);
-    $display("%s: %0d results matched, %0d passes issued, res_drops %0d", phase_label, results_received,
-             issued_passes, res_drops);
+    $display("%s: %0d results matched, %0d passes issued, res_drops %0d, %0d tap macro reads since power-on",
+             phase_label, results_received, issued_passes, res_drops,
+             fakeram7_128x64_activity::reads - tap_reads_base);
     if (issued_passes != passes) begin
       fail($sformatf("req_issued pulsed %0d times for %0d passes", issued_passes, passes));
     end
@@ -757,7 +808,10 @@ module sampler_tb;
     end
 
     // Passes
-    if (link_open && req_issued) issued_passes++;
+    if (link_open && req_issued) begin
+      issued_passes++;
+      pixels_sent += next_pass_pixels();
+    end
 
     // Results
     if (link_open && res_valid && results_received == 0 && first_valid_cycle < 0 && measuring) begin
@@ -789,7 +843,10 @@ module sampler_tb;
     end
 
     // Reset window for the cycle that starts now
-    if ((!rst_core_n || !rst_fill_n) && !scan_mode) begin
+    if (scan_mode) begin
+      core_quiet_left = 0;
+      core_awake      = 1'b1;
+    end else if (!rst_core_n || !rst_fill_n) begin
       core_quiet_left = QUIET_CYCLES;
       core_awake      = 1'b0;
     end else if (core_quiet_left > 0) begin
@@ -798,6 +855,22 @@ module sampler_tb;
       if (core_quiet_left == 0) begin
         ready_due         = 1'b1;
         unknown_checks_on = 1'b1;
+      end
+    end
+  end
+
+  // TAP MACRO MONITOR
+  // A pixel makes 16 / TAPS row reads. Its reads cannot start before its pass
+  // has been counted, so the bound holds in every cycle, resets included.
+  always @(negedge clk_core) begin
+    longint unsigned reads;
+    longint unsigned allowed;
+    if (reset_released && !failed) begin
+      reads   = fakeram7_128x64_activity::reads - tap_reads_base;
+      allowed = longint'(MACROS_PER_READ * 16 / taps_per_cycle) * pixels_sent;
+      if (reads > allowed) begin
+        fail($sformatf("%0d tap macro reads, the row reads of %0d pixels make at most %0d", reads, pixels_sent,
+                       allowed));
       end
     end
   end
@@ -814,7 +887,9 @@ module sampler_tb;
     if (fill_valid && fill_ready) fill_handshakes++;
 
     // Own synchronizer, then the core domain seen through a second one
-    if ((!rst_core_n || !rst_fill_n) && !scan_mode) begin
+    if (scan_mode) begin
+      fill_quiet_left = 0;
+    end else if (!rst_core_n || !rst_fill_n) begin
       fill_quiet_left = QUIET_CYCLES;
       fill_checks_on  = 1'b1;
     end else if (fill_quiet_left > 0) begin

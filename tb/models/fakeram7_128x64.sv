@@ -1,4 +1,10 @@
 // Simulation model of the 128x64 single-port SRAM macro.
+
+// The testbench holds the reads of all instances to the row reads of the pixels it sends.
+package fakeram7_128x64_activity;
+   longint unsigned reads = 0;
+endpackage
+
 module fakeram7_128x64 (
    output reg [63:0] rd_out,
    input [6:0] addr_in,
@@ -7,6 +13,8 @@ module fakeram7_128x64 (
    input clk,
    input ce_in
 );
+
+  import fakeram7_128x64_activity::*;
 
   reg [63:0] mem [0:127];
 
@@ -17,6 +25,7 @@ module fakeram7_128x64 (
       end
       else begin
         rd_out <= mem[addr_in];
+        reads = reads + 1;
       end
     end
   end
