@@ -5,7 +5,7 @@ MAKEFLAGS += --no-builtin-rules
 
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
-NUM_CORES := 6
+NUM_CORES := 8
 
 .PHONY: all
 all: place-filter_part check-floorplan-filter_part abstract-filter_part check-withdrawn
@@ -32,6 +32,19 @@ include flow/platform.mk
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   PLATFORM_DIR=$(PLATFORM_COPY) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+# MACRO POWER VIEWS
+# Sign-off counts each macro at its stated power, so its Liberty for the
+# power and drop runs carries none of its own.
+POWER_VIEWS := build/power_views
+MACRO_POWER_VIEWS := $(POWER_VIEWS)/fakeram7_128x64.lib $(POWER_VIEWS)/fakeram_256x64.lib
+
+.PHONY: macro-power-views
+macro-power-views: $(MACRO_POWER_VIEWS)
+
+$(POWER_VIEWS)/%.lib: $(PLATFORM_DONE) scripts/macro_power_views.py
+	@mkdir -p $(@D)
+	scripts/macro_power_views.py $(PLATFORM_COPY)/lib/NLDM/$*.lib $@
 
 # FILTER_PART
 FILTER_PART_WORK := build/filter_part
@@ -64,7 +77,7 @@ $(call content,$(FILTER_PART_RESULTS)/1_2_yosys.v $(FILTER_PART_RESULTS)/1_synth
 $(FILTER_PART_STAGES)/floorplan.done: $(call content,$(FILTER_PART_RESULTS)/1_2_yosys.v \
     $(FILTER_PART_RESULTS)/1_synth.sdc $(FILTER_PART_COMMON) flow/filter_part/floorplan.mk \
     flow/filter_part/floorplan_targets.json flow/floorplan/outline.py \
-    flow/filter_part/scan_replace.tcl flow/filter_part/macro_place.tcl \
+    flow/floorplan/post_floorplan.tcl flow/scan/scan_replace.tcl flow/filter_part/macro_place.tcl \
     flow/filter_part/macro_halo.tcl flow/filter_part/pdn.tcl flow/filter_part/pins.tcl)
 	$(OPENROAD) -python -exit flow/floorplan/outline.py --db $(FILTER_PART_RESULTS)/1_synth.odb \
 	  --targets flow/filter_part/floorplan_targets.json --site asap7sc7p5t --margin 1.08 \
@@ -78,7 +91,7 @@ $(call content,$(FILTER_PART_RESULTS)/2_floorplan.odb $(FILTER_PART_RESULTS)/2_f
 # Global placement and scan stitching
 $(FILTER_PART_STAGES)/gp.done: $(call content,$(FILTER_PART_RESULTS)/2_floorplan.odb \
     $(FILTER_PART_RESULTS)/2_floorplan.sdc $(FILTER_PART_COMMON) flow/filter_part/place.mk \
-    flow/filter_part/scan_stitch.tcl)
+    flow/place/post_global_place.tcl flow/scan/scan_stitch.tcl)
 	$(ORFS_FILTER_PART) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	@mkdir -p $(@D) && touch $@
 
@@ -112,25 +125,31 @@ cts-filter_part: $(FILTER_PART_STAGES)/cts.done
 route-filter_part: $(FILTER_PART_STAGES)/route.done
 final-filter_part: $(FILTER_PART_STAGES)/final.done
 
-$(FILTER_PART_STAGES)/cts.done: $(call content,$(FILTER_PART_RESULTS)/3_place.odb \
+$(FILTER_PART_STAGES)/cts.done: $(call content,$(FILTER_PART_RESULTS)/3_place.odb flow/filter_part/cts.mk \
     $(FILTER_PART_RESULTS)/3_place.sdc $(FILTER_PART_COMMON))
 	$(ORFS_FILTER_PART) do-cts
 	@mkdir -p $(@D) && touch $@
 
 $(call content,$(FILTER_PART_RESULTS)/4_cts.odb): $(FILTER_PART_STAGES)/cts.done
 
-$(FILTER_PART_STAGES)/route.done: $(call content,$(FILTER_PART_RESULTS)/4_cts.odb $(FILTER_PART_COMMON))
+$(FILTER_PART_STAGES)/route.done: $(call content,$(FILTER_PART_RESULTS)/4_cts.odb flow/filter_part/route.mk $(FILTER_PART_COMMON))
 	$(ORFS_FILTER_PART) do-route
 	@mkdir -p $(@D) && touch $@
 
 $(call content,$(FILTER_PART_RESULTS)/5_route.odb): $(FILTER_PART_STAGES)/route.done
 
-$(FILTER_PART_STAGES)/final.done: $(call content,$(FILTER_PART_RESULTS)/5_route.odb $(FILTER_PART_COMMON))
-	$(ORFS_FILTER_PART) do-finish
+# The timing ECO on the routed database takes the place of the stock fill
+# step, whose output the final report reads.
+ECO_ARGS := ECO_SETUP_MARGIN=10
+
+$(FILTER_PART_STAGES)/final.done: $(call content,$(FILTER_PART_RESULTS)/5_route.odb $(FILTER_PART_COMMON) \
+    flow/eco/timing_eco.tcl)
+	$(ORFS_FILTER_PART) run RUN_SCRIPT=flow/eco/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(ECO_ARGS)
+	$(ORFS_FILTER_PART) do-6_final.sdc do-6_report do-gds
 	@mkdir -p $(@D) && touch $@
 
 # Abstract for the top: one session a corner
-FILTER_PART_ABSTRACT_SOURCE ?= 3_place
+FILTER_PART_ABSTRACT_SOURCE ?= 6_final
 FILTER_PART_VIEWS := $(foreach corner,slow typical fast,$(FILTER_PART_WORK)/filter_part_$(corner).lib) \
   $(FILTER_PART_WORK)/filter_part.lef
 
@@ -172,11 +191,88 @@ $(FILTER_PART_RESULTS)/3_3_place_gp.odb: $(FILTER_PART_STAGES)/gp.done
 check-withdrawn:
 	scripts/check_withdrawn.py build
 
+# Scan shift simulation
+# The databases are not prerequisites, so these checks never start a flow
+# stage. A database that is missing fails the check.
+SCAN_SIM_WORK ?= build/scan_sim
+SCAN_SIM_MODELS := --models $(PLATFORM_COPY)/verilog/stdcell \
+  --macros tb/models/fakeram7_128x64.sv tb/models/fakeram_256x64.sv
+FILTER_PART_SCAN_DB ?= $(FILTER_PART_RESULTS)/3_place.odb
+SAMPLER_SCAN_DB ?= $(SAMPLER_RESULTS)/3_place.odb
+SAMPLER_SCAN_PART_DB ?= $(FILTER_PART_RESULTS)/$(FILTER_PART_ABSTRACT_SOURCE).odb
+
+.PHONY: scan-sim-filter_part scan-sim-sampler
+scan-sim-filter_part:
+	OPENROAD=$(OPENROAD) scripts/scan_shift_sim.py --db $(FILTER_PART_SCAN_DB) \
+	  --report $(FILTER_PART_WORK)/reports/asap7/filter_part/base/scan_chains.txt \
+	  $(SCAN_SIM_MODELS) --work $(SCAN_SIM_WORK)/filter_part
+
+scan-sim-sampler:
+	OPENROAD=$(OPENROAD) scripts/scan_shift_sim.py --db $(SAMPLER_SCAN_DB) \
+	  --block-db $(SAMPLER_SCAN_PART_DB) \
+	  --report $(SAMPLER_WORK)/reports/asap7/sampler/base/scan_chains.txt \
+	  $(SCAN_SIM_MODELS) --work $(SCAN_SIM_WORK)/sampler
+
+# Four-state simulation of the RTL through reset
+XSIM_WORK ?= build/xsim
+
+.PHONY: xsim
+xsim:
+	scripts/reset_x_sim.py --cells $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  --work $(XSIM_WORK)
+
 .PHONY: clean-filter_part
 clean-filter_part:
 	rm -rf $(FILTER_PART_WORK) $(HASH_DIR)/$(FILTER_PART_WORK)
 
 -include flow/sampler.mk
+
+# FLAT TIMING AND DESIGN TARGETS
+# Both read the final databases of both levels and build nothing, so a
+# missing view fails the check. The Liberty lists and the floorplan settings
+# come from the flow's own variables. FLAT_MODE and FLAT_CORNER time a single
+# session, and the FLAT_* paths in scripts/flat_timing.tcl select other views.
+STA ?= sta
+FLAT_TIMING_DIR ?= build/flat_timing
+TARGET_SETTINGS := print-MAX_ROUTING_LAYER print-MACRO_ROWS_HALO_X print-MACRO_ROWS_HALO_Y
+CHECK_TARGETS_ARGS ?=
+
+.PHONY: flat-timing check-targets
+flat-timing:
+	FLAT_DIR=$(FLAT_TIMING_DIR) \
+	  FLAT_LIBS_SLOW="$$($(ORFS_FILTER_PART) print-WC_NLDM_LIB_FILES | sed -n 's/^WC_NLDM_LIB_FILES: //p')" \
+	  FLAT_LIBS_FAST="$$($(ORFS_FILTER_PART) print-BC_NLDM_LIB_FILES | sed -n 's/^BC_NLDM_LIB_FILES: //p')" \
+	  $(STA) -no_init -exit scripts/flat_timing.tcl
+
+check-targets:
+	$(OPENROAD) -python -exit scripts/check_targets.py \
+	  --part-settings "$$($(ORFS_FILTER_PART) $(TARGET_SETTINGS))" \
+	  --top-settings "$$($(ORFS_SAMPLER) $(TARGET_SETTINGS))" $(CHECK_TARGETS_ARGS)
+
+# HAND-OFF
+# Each level's GDS, LEF, Liberty of each corner, netlist, SPEF and SDC of
+# each mode, with the top's pin order, in one folder a level.
+HANDOFF_DIR := build/handoff
+
+.PHONY: handoff
+handoff: final-filter_part abstract-filter_part final-sampler abstract-sampler
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/filter_part $(HANDOFF_DIR)/sampler
+	cp $(FILTER_PART_RESULTS)/6_final.gds $(FILTER_PART_RESULTS)/6_final.v \
+	  $(FILTER_PART_RESULTS)/6_final.spef $(FILTER_PART_VIEWS) \
+	  flow/filter_part/func.sdc flow/filter_part/shift.sdc $(HANDOFF_DIR)/filter_part
+	cp $(SAMPLER_RESULTS)/6_final.gds $(SAMPLER_RESULTS)/6_final.v $(SAMPLER_RESULTS)/6_final.spef \
+	  $(SAMPLER_VIEWS) flow/sampler/func.sdc flow/sampler/shift.sdc flow/sampler/pin_order.txt \
+	  $(HANDOFF_DIR)/sampler
+	cd $(HANDOFF_DIR) && for level in filter_part sampler; do \
+	  for file in $$level/6_final.*; do mv $$file $$level/$$level.$${file##*.}; done; done
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, and the
+# project's own checks. The partition is signed off first, since the top
+# counts it with its own run.
+.PHONY: signoff
+signoff: handoff macro-power-views
+	SIGNOFF_JOBS=$(NUM_CORES) scripts/signoff.sh
 
 # CI
 .PHONY: ci

@@ -85,7 +85,9 @@ In test, ``scan_mode`` holds the clock gates open and the reset
 synchronizers released, and ``scan_en`` selects shift. Six chains run from
 ``scan_in[5:0]`` to ``scan_out[5:0]``. Chains 0 to 3 pass through the four
 partitions in series, chain 4 holds the top's core flip-flops and chain 5
-the fill domain's. No chain crosses clocks.
+the fill domain's. No chain crosses clocks. The flip-flops of the
+synchronizers and reset synchronizers are on no chain. Each level's flow
+lists the order of its chains in ``scan_chains.txt`` among its reports.
 
 Port budgets
 ------------

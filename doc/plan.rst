@@ -542,9 +542,13 @@ need and any invalidate pair that had not retired.
 Test
 ----
 
-Mux-D scan covers every flip-flop but the synchronizers' first stages and
-the reset synchronizers. ``scan_mode`` holds the clock gates open and the
-reset synchronizers released. Chains do not cross clock domains.
+Mux-D scan covers every flip-flop but those of the synchronizers. Both
+stages of each ``sync_cell`` stay plain flip-flops, so that no chain reaches
+a synchronizer and each synchronizer has the same structure in every mode.
+The ``reset_sync`` flip-flops reset asynchronously, and ASAP7 has no scan
+flip-flop with an asynchronous reset. ``scan_mode`` holds the clock gates
+open and the reset synchronizers released. Chains do not cross clock
+domains, so none needs a lockup latch.
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +563,10 @@ reset synchronizers released. Chains do not cross clock domains.
        chain 5 the fill domain's, both stitched by the flow
 
 The scan ports stand in the RTL of both levels, with outputs tied low there.
-The flow stitches the chains.
+The flow swaps the flip-flops for scan flip-flops after the floorplan and
+stitches the chains in name order, then orders each chain by location after
+global placement. The chains of one clock share its flip-flops in equal
+bands of the die.
 
 Units
 -----
@@ -799,18 +806,50 @@ the partition on the same GDS and RTL.
 Clock tree
 ----------
 
-``clk_core`` enters at the centre of the south edge. The top's tree runs a
-trunk up the spine and balances the partitions' clock pins, by the insertion
-delay of their timing views, against the top's own flip-flops and the guide
-macros. The spine registers of each partition hang on the trunk beside its
-port group. Macro clock pins hang on the register tree at both levels, with
-no macro tree of their own. Inside the partition the tree starts at the
-``clk_core`` port on the east edge.
+``clk_core`` enters at the centre of the south edge. At the top, the tree
+builder makes one tree for the top's own flip-flops and a second for the
+four partitions' clock pins, and balances the two by the insertion delay of
+the partitions' timing views. Macro clock pins hang on the register tree at
+both levels, with no macro tree of their own. Inside the partition the tree
+starts at the ``clk_core`` port on the east edge.
 
 ``clk_fill`` has a local tree at the fill FIFO and the fill pins. In
 ``shift`` both clocks run at 100 MHz on the same trees. Clock gates are
 ICGx1_ASAP7_75t_R cells behind ``clock_gate``, with the test enable on
 ``scan_mode``.
+
+The trees are built from BUFx12, BUFx8 and BUFx4 LVT buffers, estimated
+on M5 wires. The partition's tree reaches its registers 152 to 196 ps after
+its clock pin at SS and 93 to 123 ps after it at FF, and its timing views
+carry these figures as the clock pin's insertion delay. The tree builder
+at the top subtracts them, so each partition pin is reached that much
+earlier than the top's registers. The macro clock pins leave the net
+before the tree is built and join the leaf net whose buffer lies nearest
+their pin, among the leaves of the same ungated clock.
+
+Once the tree is built, the SDC is read again, so that the port budgets
+count from the mean register arrival of the built tree. Setup and hold are
+then repaired, hold to 8 ps, because hold inside a partition reads a few
+ps worse in flat timing than in the partition alone. The flow leaves
+``scan_en`` free at the top as well, so that the shift paths between
+neighbouring scan flops get their hold repair in the same runs.
+
+Timing ECO
+----------
+
+Each level ends with a scripted ECO on its routed database, ahead of the
+final report. Setup is judged on extracted wires there, since the global
+route estimate reads up to 75 ps better than extraction on the partition's
+range lookups. The ECO does two things:
+
+* It gives each load of a tie cell a tie cell of its own. The floorplan's
+  setup repair removes the buffer behind a tie cell whose constant crosses
+  a module boundary, which left one tie cell on 987 pins in the partition.
+  The new tie cells are placed with every other cell locked, and only their
+  nets are routed again.
+* It swaps each cell on a path that misses setup by the 10 ps margin for the
+  SLVT flavour of its master. The flavours share footprint and pins, so no
+  wire changes, and the rounds repeat until no path is within the margin.
 
 Timing budgets
 --------------
@@ -1024,7 +1063,11 @@ order with the model's.
      - each reset alone and both together in mid-traffic and mid-tile, at
        the minimum length, then a restart with a request in the first cycle
    * - ``drops``
-     - beats that continue no tile, ``res_drops``
+     - beats that continue no tile, ``res_drops``, ``scan_mode`` against
+       both resets
+   * - ``lag``
+     - one partition behind the others while a table packet or a replacing
+       beat 0 waits for its reads
 
 The model times the hit path cycle by cycle. It does not time the fill
 clock crossing, the cycle at which ``fill_ready`` rises after a reset, the

@@ -7,9 +7,11 @@ SAMPLER_COMMON := design.json flow/sampler/config.mk
 
 # The partition's abstract, from its own flow unless another is named.
 SAMPLER_PART_VIEWS ?= $(FILTER_PART_WORK)
-SAMPLER_PART_FILES := $(addprefix $(SAMPLER_PART_VIEWS)/,filter_part.lef filter_part_slow.lib filter_part_fast.lib)
+SAMPLER_PART_LEF := $(SAMPLER_PART_VIEWS)/filter_part.lef
+SAMPLER_PART_LIBS := $(addprefix $(SAMPLER_PART_VIEWS)/,filter_part_slow.lib filter_part_fast.lib)
+SAMPLER_PART_FILES := $(SAMPLER_PART_LEF) $(SAMPLER_PART_LIBS)
 
-ORFS_SAMPLER = $(ORFS) NUM_CORES=4 DESIGN_CONFIG=flow/sampler/config.mk WORK_HOME=$(SAMPLER_WORK) \
+ORFS_SAMPLER = $(ORFS) DESIGN_CONFIG=flow/sampler/config.mk WORK_HOME=$(SAMPLER_WORK) \
   PART_VIEWS=$(SAMPLER_PART_VIEWS)
 
 .PHONY: synth-sampler floorplan-sampler place-sampler
@@ -26,8 +28,9 @@ flow/sampler/pin_order.txt: flow/sampler/pin_order.py
 $(call content,flow/sampler/pin_order.txt): flow/sampler/pin_order.txt
 
 # Synthesis, the partitions as black boxes
+# Only the partition's pins matter here. Its timing first counts in placement.
 $(SAMPLER_STAGES)/synth.done: $(PLATFORM_DONE) $(call content,$(SAMPLER_RTL) $(SAMPLER_COMMON) \
-    flow/sampler/func.sdc $(SAMPLER_PART_FILES))
+    flow/sampler/synth.mk flow/sampler/func.sdc $(SAMPLER_PART_LEF))
 	rm -f $(SAMPLER_RESULTS)/clock_period.txt
 	$(ORFS_SAMPLER) do-yosys-canonicalize do-yosys do-1_synth
 	$(OPENROAD) -python -exit scripts/cell_mix.py --db $(SAMPLER_RESULTS)/1_synth.odb \
@@ -37,11 +40,12 @@ $(SAMPLER_STAGES)/synth.done: $(PLATFORM_DONE) $(call content,$(SAMPLER_RTL) $(S
 $(call content,$(SAMPLER_RESULTS)/1_2_yosys.v $(SAMPLER_RESULTS)/1_synth.sdc): \
   $(SAMPLER_STAGES)/synth.done
 
-# Floorplan, pins, macros, regions and power grid
+# Floorplan, pins, scan flops, macros, regions and power grid
 $(SAMPLER_STAGES)/floorplan.done: $(call content,$(SAMPLER_RESULTS)/1_2_yosys.v \
-    $(SAMPLER_RESULTS)/1_synth.sdc $(SAMPLER_COMMON) flow/sampler/floorplan_targets.json \
+    $(SAMPLER_RESULTS)/1_synth.sdc $(SAMPLER_COMMON) flow/sampler/floorplan.mk flow/sampler/floorplan_targets.json \
     flow/floorplan/outline.py flow/sampler/pin_order.txt flow/sampler/pins.tcl \
-    flow/sampler/macros.tcl flow/sampler/macro_halo.tcl flow/sampler/pdn.tcl)
+    flow/scan/scan_replace.tcl flow/sampler/macros.tcl flow/sampler/macro_halo.tcl \
+    flow/sampler/pdn.tcl)
 	$(OPENROAD) -python -exit flow/floorplan/outline.py --db $(SAMPLER_RESULTS)/1_synth.odb \
 	  --targets flow/sampler/floorplan_targets.json --site asap7sc7p5t --margin 1.08 \
 	  --mk $(SAMPLER_WORK)/outline.mk --record $(SAMPLER_WORK)/outline.json
@@ -51,10 +55,10 @@ $(SAMPLER_STAGES)/floorplan.done: $(call content,$(SAMPLER_RESULTS)/1_2_yosys.v 
 $(call content,$(SAMPLER_RESULTS)/2_floorplan.odb $(SAMPLER_RESULTS)/2_floorplan.sdc): \
   $(SAMPLER_STAGES)/floorplan.done
 
-# Global placement, repair and detailed placement
+# Global placement, scan stitching, repair and detailed placement
 $(SAMPLER_STAGES)/place.done: $(call content,$(SAMPLER_RESULTS)/2_floorplan.odb \
-    $(SAMPLER_RESULTS)/2_floorplan.sdc $(SAMPLER_COMMON) flow/sampler/repair_setup.tcl \
-    flow/sampler/region_members.tcl)
+    $(SAMPLER_RESULTS)/2_floorplan.sdc $(SAMPLER_COMMON) flow/sampler/place.mk flow/scan/scan_stitch.tcl \
+    flow/sampler/repair_setup.tcl flow/sampler/region_members.tcl $(SAMPLER_PART_LIBS))
 	$(ORFS_SAMPLER) do-place
 	$(OPENROAD) -python -exit scripts/cell_mix.py --db $(SAMPLER_RESULTS)/3_place.odb \
 	  --json $(SAMPLER_WORK)/place_cells.json | tee $(SAMPLER_WORK)/place_cells.txt
@@ -68,6 +72,36 @@ $(SAMPLER_WORK)/place_timing.rpt: $(call content,$(SAMPLER_RESULTS)/3_place.odb 
     flow/sampler/func.sdc flow/sampler/placed_timing.tcl)
 	$(ORFS_SAMPLER) run RUN_SCRIPT=flow/sampler/placed_timing.tcl \
 	  RUN_LOG_NAME_STEM=3_timing REPORT_DB=3_place REPORT_FILE=$@
+
+# Clock tree, routing and finishing
+.PHONY: cts-sampler route-sampler final-sampler
+cts-sampler: $(SAMPLER_STAGES)/cts.done
+route-sampler: $(SAMPLER_STAGES)/route.done
+final-sampler: $(SAMPLER_STAGES)/final.done $(SAMPLER_WORK)/sampler_final.png
+
+$(SAMPLER_STAGES)/cts.done: $(call content,$(SAMPLER_RESULTS)/3_place.odb $(SAMPLER_RESULTS)/3_place.sdc \
+    $(SAMPLER_COMMON) flow/sampler/cts.mk flow/sampler/cts_prepare.tcl flow/sampler/cts_finish.tcl \
+    $(SAMPLER_PART_LIBS))
+	$(ORFS_SAMPLER) do-cts
+	@mkdir -p $(@D) && touch $@
+
+$(call content,$(SAMPLER_RESULTS)/4_cts.odb): $(SAMPLER_STAGES)/cts.done
+
+$(SAMPLER_STAGES)/route.done: $(call content,$(SAMPLER_RESULTS)/4_cts.odb $(SAMPLER_COMMON) flow/sampler/route.mk)
+	$(ORFS_SAMPLER) do-route
+	@mkdir -p $(@D) && touch $@
+
+$(call content,$(SAMPLER_RESULTS)/5_route.odb): $(SAMPLER_STAGES)/route.done
+
+$(SAMPLER_STAGES)/final.done: $(call content,$(SAMPLER_RESULTS)/5_route.odb $(SAMPLER_COMMON) \
+    flow/eco/timing_eco.tcl flow/sampler/final_layers.tcl $(FILTER_PART_RESULTS)/6_final.gds)
+	$(ORFS_SAMPLER) run RUN_SCRIPT=flow/eco/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(ECO_ARGS)
+	$(ORFS_SAMPLER) do-6_final.sdc do-6_report do-gds
+	@mkdir -p $(@D) && touch $@
+
+$(SAMPLER_WORK)/sampler_final.png: $(call content,$(SAMPLER_RESULTS)/6_final.odb scripts/layout_image.tcl)
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(SAMPLER_RESULTS)/6_final.odb IMAGE_FILE=$@ \
+	  $(OPENROAD) -exit scripts/layout_image.tcl
 
 # Bump sites for sign-off, from the grid's M9 straps
 signoff/sampler_bumps.toml: $(call content,$(SAMPLER_RESULTS)/2_floorplan.odb flow/sampler/bumps.tcl)
@@ -98,3 +132,19 @@ $(SAMPLER_RESULTS)/1_2_yosys.v: $(SAMPLER_STAGES)/synth.done
 .PHONY: clean-sampler
 clean-sampler:
 	rm -rf $(SAMPLER_WORK) $(HASH_DIR)/$(SAMPLER_WORK)
+
+# Hand-off views of the top: one session a corner
+SAMPLER_VIEWS := $(foreach corner,slow typical fast,$(SAMPLER_WORK)/sampler_$(corner).lib) \
+  $(SAMPLER_WORK)/sampler.lef
+
+.PHONY: abstract-sampler
+abstract-sampler: $(SAMPLER_VIEWS)
+
+$(SAMPLER_VIEWS) &: $(call content,$(SAMPLER_RESULTS)/6_final.odb flow/sampler/func.sdc \
+    flow/sampler/abstract.tcl $(SAMPLER_PART_VIEWS)/filter_part_typical.lib)
+	for corner in slow typical fast; do \
+	  $(ORFS_SAMPLER) run RUN_SCRIPT=flow/sampler/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(SAMPLER_WORK); \
+	done
+
+$(SAMPLER_RESULTS)/6_final.odb: $(SAMPLER_STAGES)/final.done

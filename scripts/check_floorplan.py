@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -95,12 +96,13 @@ for stack in targets["stacks"]:
     report(f"{name} pins", sides == [stack["pins_face"]],
            f"pins face {' '.join(sides)}, target {stack['pins_face']}")
     boxes = [inst.getBBox() for inst in members]
-    abutted = all(upper.yMin() == lower.yMax() and upper.xMin() == lower.xMin()
+    gap = round(stack.get("gap_um", 0) * block.getDbUnitsPerMicron())
+    stacked = all(upper.yMin() == lower.yMax() + gap and upper.xMin() == lower.xMin()
                   for lower, upper in zip(boxes, boxes[1:]))
     height = um(boxes[-1].yMax() - boxes[0].yMin())
-    report(f"{name} stack", abutted and abs(height - stack["height_um"]) < 1e-6,
-           f"{'one column' if abutted else 'not one abutted column'}, {height:g} um tall, "
-           f"target {stack['height_um']:g} um")
+    report(f"{name} stack", stacked and abs(height - stack["height_um"]) < 1e-6,
+           f"{'one column' if stacked else 'not one column'} with {stack.get('gap_um', 0):g} um "
+           f"between macros, {height:g} um tall, target {stack['height_um']:g} um")
     edge_gap = {"west": boxes[0].xMin() - core.xMin(), "east": core.xMax() - boxes[0].xMax()}[stack["edge"]]
     site_width = block.getRows()[0].getSite().getWidth()
     report(f"{name} edge", 0 <= edge_gap < site_width,
@@ -207,8 +209,9 @@ def output_net(inst):
     return None
 
 
-# Scan inputs and scan-out ports behind a net and its repeaters
-def scan_loads(net, out_prefix):
+# Scan inputs, scan-out ports and the scan inputs of hardened blocks behind a
+# net and its repeaters
+def scan_loads(net, in_prefix, out_prefix):
     found, pending, seen = [], [net], set()
     while pending:
         current = pending.pop()
@@ -222,6 +225,8 @@ def scan_loads(net, out_prefix):
             master = inst.getMaster().getName()
             if master.startswith("SDF") and iterm.getMTerm().getName() == "SI":
                 found.append(inst)
+            elif inst.getMaster().isBlock() and iterm.getMTerm().getName().startswith(in_prefix):
+                found.append(iterm)
             elif master.startswith(REPEATERS):
                 pending.append(output_net(inst))
         for bterm in current.getBTerms():
@@ -230,20 +235,51 @@ def scan_loads(net, out_prefix):
     return found
 
 
-scan = targets["scan"]
-scan_flops = {inst.getId() for inst in cells if inst.getMaster().getName().startswith("SDF")}
-plain_flops = [inst.getName() for inst in cells if inst.getMaster().getName().startswith("DFF")]
-report("scan flops", not plain_flops and scan_flops,
-       f"{len(scan_flops)} scan flops, {len(plain_flops)} flops left without scan")
+# The clock port behind a clock pin, through repeaters and clock gates
+def clock_source(inst):
+    net, seen = inst.findITerm("CLK").getNet(), set()
+    while net is not None and net.getId() not in seen:
+        seen.add(net.getId())
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None
+        driver = drivers[0].getInst()
+        master = driver.getMaster().getName()
+        if master.startswith("ICG"):
+            net = driver.findITerm("CLK").getNet()
+        elif master.startswith(REPEATERS):
+            net = driver.findITerm("A").getNet()
+        else:
+            return None
+    return None
 
+
+scan = targets["scan"]
+unscanned = scan.get("unscanned", [])
+scan_flops = {inst.getId() for inst in cells if inst.getMaster().getName().startswith("SDF")}
+plain_flops = [plain(inst.getName()) for inst in cells if inst.getMaster().getName().startswith("DFF")]
+kept = [name for name in plain_flops if any(fnmatch.fnmatchcase(name, pattern) for pattern in unscanned)]
+left = [name for name in plain_flops if name not in kept]
+unmatched = [pattern for pattern in unscanned if not any(fnmatch.fnmatchcase(name, pattern) for name in kept)]
+report("scan flops", not left and not unmatched and scan_flops,
+       f"{len(scan_flops)} scan flops, {len(kept)} kept out of scan by the targets, "
+       f"{len(left)} flops left without scan {' '.join(left[:4])}"
+       f"{' patterns matching no flop: ' + ' '.join(unmatched) if unmatched else ''}")
+
+# Chains named in chain_clocks hold this level's flops of that clock. The
+# others run only through hardened blocks, from a block's scan input to its
+# scan output of the same name.
+chain_clocks = {int(chain): clock for chain, clock in scan.get("chain_clocks", {}).items()}
 chains = sorted(bterm.getName() for bterm in block.getBTerms() if bterm.getName().startswith(scan["in"]))
-lengths, on_chains, broken = [], set(), []
+lengths, blocks, clocks, on_chains, broken = [], [], [], set(), []
 for chain, port in enumerate(chains):
     net = block.findBTerm(port).getNet()
-    length = 0
+    length, passed, seen_clocks = 0, 0, set()
     end = f"{scan['out']}[{chain}]"
     while True:
-        loads = scan_loads(net, scan["out"]) if net else []
+        loads = scan_loads(net, scan["in"], scan["out"]) if net else []
         if len(loads) != 1:
             broken.append(f"{port} after {length} flops reaches {len(loads)} scan loads")
             break
@@ -252,19 +288,47 @@ for chain, port in enumerate(chains):
             if load.getName() != end:
                 broken.append(f"{port} ends at {load.getName()}")
             break
+        if isinstance(load, odb.dbITerm):
+            passed += 1
+            if passed > len(macros):
+                broken.append(f"{port} loops through {plain(load.getInst().getName())}")
+                break
+            pin = load.getMTerm().getName().replace(scan["in"], scan["out"], 1)
+            net = load.getInst().findITerm(pin).getNet()
+            continue
         if load.getId() in on_chains:
             broken.append(f"{port} loops at {load.getName()}")
             break
         on_chains.add(load.getId())
+        seen_clocks.add(clock_source(load))
         length += 1
         net = load.findITerm("QN").getNet()
     lengths.append(length)
+    blocks.append(passed)
+    clocks.append(seen_clocks)
 report("scan chain count", len(chains) == scan["chains"], f"{len(chains)} chains, target {scan['chains']}")
 report("scan chains stitched", not broken and on_chains == scan_flops,
        f"{len(on_chains)} of {len(scan_flops)} scan flops on chains {' '.join(broken[:4])}")
-spread = max(lengths) - min(lengths) if lengths else 0
+
+mixed = [chain for chain, found in enumerate(clocks)
+         if len(found) > 1 or (chain_clocks and found and found != {chain_clocks.get(chain)})]
+summary = ", ".join(f"chain {chain} on {' '.join(sorted(str(clock) for clock in found))}"
+                    for chain, found in enumerate(clocks) if found)
+targeted = ", ".join(f"chain {chain} on {clock}" for chain, clock in sorted(chain_clocks.items()))
+report("scan chain clocks", not mixed,
+       f"{summary}{', target ' + targeted if chain_clocks else ''}")
+
+# The chains of one clock are balanced against each other.
+groups = {}
+for chain, length in enumerate(lengths):
+    if not chain_clocks:
+        groups.setdefault(None, []).append(length)
+    elif chain in chain_clocks:
+        groups.setdefault(chain_clocks[chain], []).append(length)
+spread = max((max(group) - min(group) for group in groups.values()), default=0)
+through = f", through {' '.join(map(str, blocks))} blocks" if any(blocks) else ""
 report("scan chain balance", bool(lengths) and spread <= scan["max_length_spread"],
-       f"lengths {' '.join(map(str, lengths))}")
+       f"lengths {' '.join(map(str, lengths))}{through}, spread {spread} within a clock")
 
 # CELL MIX
 logic = [inst.getMaster().getName() for inst in cells

@@ -6,13 +6,18 @@ from pathlib import Path
 WITHDRAWN = "fakeram_256x128"
 NETLIST_SUFFIXES = {".v", ".vg"}
 
-folders = [Path(name) for name in sys.argv[1:]] or [Path("build")]
-netlists = [path for folder in folders for path in sorted(folder.rglob("*"))
-            if path.suffix in NETLIST_SUFFIXES and path.is_file()]
+# Arguments are folders to search or netlists named one by one.
+targets = [Path(name) for name in sys.argv[1:]] or [Path("build")]
+netlists = [path for path in targets if path.is_file()]
+netlists += [path for folder in targets if folder.is_dir() for path in sorted(folder.rglob("*"))
+             if path.suffix in NETLIST_SUFFIXES and path.is_file()]
+missing = [path for path in targets if not path.exists()]
 
 # A check that finds nothing to read has proved nothing.
+for path in missing:
+    print(f"FAIL {path}: not found")
 if not netlists:
-    print(f"FAIL no netlist under {' '.join(map(str, folders))}")
+    print(f"FAIL no netlist under {' '.join(map(str, targets))}")
     sys.exit(1)
 
 pattern = re.compile(rf"\b{WITHDRAWN}\b")
@@ -25,6 +30,6 @@ for path in netlists:
                 failed += 1
                 break
 
-print(f"{'FAIL' if failed else 'PASS'} {len(netlists)} netlists read, "
-      f"{failed} name {WITHDRAWN}")
-sys.exit(1 if failed else 0)
+print(f"{'FAIL' if failed or missing else 'PASS'} {len(netlists)} netlists read, "
+      f"{len(missing)} missing, {failed} name {WITHDRAWN}")
+sys.exit(1 if failed or missing else 0)

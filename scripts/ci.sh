@@ -27,8 +27,9 @@ step model-tests python3 -m unittest discover -s model
 step cases-current python3 model/gen_cases.py --check
 
 # FUNCTION
-step sampler-function signoff run signoff/sampler.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}" \
+step sampler-function signoff run signoff/sampler.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" \
   --out build/ci/sampler_function
+step reset-x make xsim
 step filter_part-design signoff run signoff/filter_part.toml --only lock,design --out build/ci/filter_part_design
 
 # PARTITION THROUGH GLOBAL PLACEMENT
@@ -37,9 +38,13 @@ step filter_part-early signoff run signoff/filter_part.toml \
   --early build/filter_part/results/asap7/filter_part/base/3_3_place_gp.odb --out build/ci/filter_part_early
 step filter_part-floorplan make check-floorplan-filter_part \
   FILTER_PART_CHECK_DB=build/filter_part/results/asap7/filter_part/base/3_3_place_gp.odb
+step filter_part-scan make scan-sim-filter_part \
+  FILTER_PART_SCAN_DB=build/filter_part/results/asap7/filter_part/base/3_3_place_gp.odb
 
 # TOP FROM ITS SYNTHESIS
-step sampler-synth make synth-sampler
+# The top's synthesis needs only the partition's pins and an estimate of its
+# timing, so CI takes the views from the placed partition.
+step sampler-synth make synth-sampler FILTER_PART_ABSTRACT_SOURCE=3_place
 step sampler-early signoff run signoff/sampler.toml \
   --early build/sampler/results/asap7/sampler/base/1_2_yosys.v --out build/ci/sampler_early
 step withdrawn-shape make check-withdrawn

@@ -7,14 +7,18 @@ odb = "build/filter_part/results/asap7/filter_part/base/6_final.odb"
 gds = "build/filter_part/results/asap7/filter_part/base/6_final.gds"
 
 # MACROS
+# The memories' views carry no power of their own, since sign-off adds each
+# instance's stated figure. Their timing is the kit's typical view.
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+lib = { slow = "build/power_views/fakeram7_128x64.lib", typical = "build/power_views/fakeram7_128x64.lib", fast = "build/power_views/fakeram7_128x64.lib" }
 
 # The top's guide cache, simulated by the top's bench around the partition.
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib = { slow = "build/power_views/fakeram_256x64.lib", typical = "build/power_views/fakeram_256x64.lib", fast = "build/power_views/fakeram_256x64.lib" }
 
 # PORT BUDGETS
 # Every port is registered on both sides of the boundary and gets half the

@@ -10,6 +10,8 @@ odb = "build/sampler/results/asap7/sampler/base/6_final.odb"
 gds = "build/sampler/results/asap7/sampler/base/6_final.gds"
 
 # MACROS
+# The memories' views carry no power of their own, since sign-off adds each
+# instance's stated figure. Their timing is the kit's typical view.
 [[macro]]
 name = "filter_part"
 lef = "$part_views/filter_part.lef"
@@ -19,10 +21,12 @@ lib = { slow = "$part_views/filter_part_slow.lib", typical = "$part_views/filter
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib = { slow = "build/power_views/fakeram_256x64.lib", typical = "build/power_views/fakeram_256x64.lib", fast = "build/power_views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+lib = { slow = "build/power_views/fakeram7_128x64.lib", typical = "build/power_views/fakeram7_128x64.lib", fast = "build/power_views/fakeram7_128x64.lib" }
 
 # PORT BUDGETS
 # The reverse handshakes and the added status outputs take the budget of the
@@ -109,4 +113,4 @@ reason = "both reset inputs assert asynchronously and release through the reset_
 hold = { scan_en = 0 }
 ports = ["scan_in[4]", "scan_in[5]", "scan_out[4]", "scan_out[5]"]
 stage = "layout"
-reason = "the flow swaps the top's flops for scan flops and stitches chains 4 (core) and 5 (fill) between these ports"
+reason = "the flow swaps the top's flops, all but those of the synchronizers, for scan flops and stitches chains 4 (core) and 5 (fill) between these ports"

@@ -11,12 +11,24 @@ foreach lib [concat $::env(${kit_corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)
 }
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_DB).odb
 
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# PARASITICS
+# A routed database brings its extracted SPEF and its built tree, whose
+# latency the top balances against. The SDC then measures the port budgets
+# from that tree.
+if { $::env(ABSTRACT_DB) == "6_final" } {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set clock_tree_built 1
+} else {
+  estimate_parasitics -placement
+  set clock_tree_built 0
+}
+
 # The SDC is read without port drivers, because write_timing_model would
 # count the clock port's driver into every arc.
 set abstract_view 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS

@@ -29,3 +29,5 @@ export MAX_ROUTING_LAYER = M6
 include $(FILTER_PART_DIR)/synth.mk
 include $(FILTER_PART_DIR)/floorplan.mk
 include $(FILTER_PART_DIR)/place.mk
+include $(FILTER_PART_DIR)/cts.mk
+include $(FILTER_PART_DIR)/route.mk

@@ -4,7 +4,8 @@
 -include $(WORK_HOME)/outline.mk
 
 # SCAN FLOPS
-export POST_FLOORPLAN_TCL = $(FILTER_PART_DIR)/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(dir $(FILTER_PART_DIR))floorplan/post_floorplan.tcl
+export SCAN_REPLACE_TCL = $(dir $(FILTER_PART_DIR))scan/scan_replace.tcl
 
 # MACROS
 # The rows stop 1.08 um (20 sites, 4 rows) short of each macro, which leaves

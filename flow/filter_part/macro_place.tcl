@@ -25,7 +25,11 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set master [[lindex [dict get $stacks 0] 0 1] getMaster]
 set macro_width [$master getWidth]
 set macro_height [$master getHeight]
-set stack_height [expr { 4 * $macro_height }]
+# One row separates stacked macros. Abutted, the M4 wire into the bottom
+# read pin of the upper macro broke the spacing to the lower macro's
+# obstruction.
+set gap $row_height
+set stack_height [expr { 4 * $macro_height + 3 * $gap }]
 
 set bottom [expr { [$core yMin] + ([$core dy] - $stack_height) / 2 / $row_height * $row_height }]
 set west [$core xMin]
@@ -44,6 +48,6 @@ dict for {column members} $stacks {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -orientation $orientation
     $inst setPlacementStatus FIRM
-    set y [expr { $y + $macro_height }]
+    set y [expr { $y + $macro_height + $gap }]
   }
 }

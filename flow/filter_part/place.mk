@@ -1,6 +1,7 @@
 # GLOBAL PLACEMENT
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(FILTER_PART_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(dir $(FILTER_PART_DIR))place/post_global_place.tcl
+export SCAN_STITCH_TCL = $(dir $(FILTER_PART_DIR))scan/scan_stitch.tcl
 
 # REPAIR
 # Setup is repaired right after the cells are sized for slew and load, ahead

@@ -9,8 +9,12 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # TEST CONTROLS
-# No shift in this mode, so every flop takes its functional input.
-set_case_analysis 0 [get_ports scan_en]
+# No shift in this mode, so every flop takes its functional input. The flow
+# leaves scan_en free, so that the shift paths get their hold repair in the
+# same runs.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 # Test mode is off, so the clock gates follow their enables and the resets pass.
 set_case_analysis 0 [get_ports scan_mode]
 
@@ -22,7 +26,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off views are written without drivers, since write_timing_model
+# would otherwise count the clock port's driver into every arc.
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 set_load 5 [all_inputs -no_clocks]
 

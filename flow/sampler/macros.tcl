@@ -130,7 +130,8 @@ proc fence_module {block name nets box} {
 
 # SPINE STAGES
 # Each partition's spine registers sit in a strip against its port edge,
-# over the span of its signal pins.
+# over the span of its signal pins. The scan pins seed no region, because
+# scan_en reaches every scan flop of the top.
 set depth [expr {$port_gap - 2 * $halo}]
 foreach inst $parts index {0 1 2 3} {
   set nets {}
@@ -140,7 +141,7 @@ foreach inst $parts index {0 1 2 3} {
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
       continue
     }
-    if {[$iterm getNet] ne "NULL"} {
+    if {[$iterm getNet] ne "NULL" && ![string match scan_* [[$iterm getMTerm] getName]]} {
       lappend nets [$iterm getNet]
     }
     set box [$iterm getBBox]

@@ -9,12 +9,17 @@ foreach region [$block getRegions] {
   }
 }
 
+# A buffer that repair puts beside a port lies outside the core, so it is
+# taken at the nearest point of the core.
+set core [$block getCoreArea]
 set joined 0
 foreach inst [$block getInsts] {
   if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
     continue
   }
   lassign [$inst getLocation] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
   foreach fence $fences {
     lassign $fence x0 y0 x1 y1 group
     if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {

@@ -1,0 +1,9 @@
+# ROUTING
+# Antennas are repaired after global routing and again after detailed
+# routing, where the flow's stock loop checks them.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# The router settles within a few iterations here, and the stock 64 only
+# repeat the last ones without change.
+export DETAILED_ROUTE_END_ITERATION = 12

@@ -1,0 +1,22 @@
+# PLACEMENT
+# The top's own logic covers a few percent of the free core, so the density
+# only sets how tightly each module packs against its pins.
+export PLACE_DENSITY = 0.50
+# The congestion estimate puts nets that span the die, such as the chains
+# between partitions, over the partitions' M1 to M6 blockage, and the
+# routability loop then reverts without end. The top is sparse enough to
+# place without it.
+export GPL_ROUTABILITY_DRIVEN = 0
+# The chains are reordered by location once the cells are placed. Their
+# scan inputs lie at the west end of the south edge and their scan outputs
+# at the east end.
+export POST_GLOBAL_PLACE_TCL = $(SCAN_DIR)/scan_stitch.tcl
+export SCAN_PORT_EDGE = south
+export POST_RESIZE_TCL = $(SAMPLER_DIR)/repair_setup.tcl
+export PRE_DETAIL_PLACE_TCL = $(SAMPLER_DIR)/region_members.tcl
+# Repair can leave a buffer over a partition, up to 61 um from the nearest
+# free row, which is past the legaliser's stock reach of 27 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {70 70}
+# The wirelength improver after legalisation ignores regions and moved
+# spine registers out of theirs, so it is left off.
+export ENABLE_DPO = 0

@@ -1,0 +1,112 @@
+Partition clock tree and routing
+================================
+
+The partition was taken from placement through its clock tree, routing and
+finish three times. Timing below is the flow's own at SS and FF unless a
+line names ``signoff run``, whose figures are the sign-off ones.
+
+Hold margin (cts-1, cts-2)
+--------------------------
+
+With a hold margin of 15 ps, repair after the tree inserted 2,528 hold
+buffers, nearly one for each of the 2,594 scan flops::
+
+    [INFO RSZ-0046] Found 2359 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2528 hold buffers.
+
+Most endpoints were scan inputs, where a chain runs between neighbouring
+flops on different leaves. Flat timing reads hold inside a block 4 to 6 ps
+worse than the block alone, so the margin came down to 8 ps, which still
+covers that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hold margin
+     - hold endpoints repaired
+     - hold buffers
+     - setup WNS after repair
+     - hold WNS after repair
+   * - cts-1
+     - 15 ps
+     - 2,359
+     - 2,528
+     - +27.1 ps
+     - +14.6 ps
+   * - cts-2
+     - 8 ps
+     - 996
+     - 1,130
+     - +24.2 ps
+     - +7.9 ps
+
+The macro clock pins were held off the tree and hung on the nearest leaf of
+the ungated register tree (4 to 21 um away). The tree's latency runs from
+152 to 196 ps at SS.
+
+Abutted macros (route-1)
+------------------------
+
+Global routing had no overflow (M2 33%, M3 33%). Detailed routing fell from
+7,140 violations to 6 after four iterations and then stayed there::
+
+    [INFO DRT-0199]   Number of violations = 6.
+    Viol/Layer          M4
+    Metal Spacing        6
+
+Each marker lies between the M4 wire into ``rd_out[0]`` of a macro, whose
+pin sits 48 nm above the macro's lower edge, and the obstruction of the
+macro abutted below it. The three joints of each column gave six. The
+macro placement now leaves one row (0.272 um) between stacked macros, and
+the router stops after 12 iterations, since the stock 64 only repeated the
+last ones. The first attempt was stopped at iteration 17.
+
+Route-2
+-------
+
+With the gap, detailed routing ended with no violation. ``signoff run`` on
+this database failed six checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - slack
+     - setup -68.9 ps, 8 of 8,622 endpoints, TNS -434 ps
+     - the range lookups, which global routing estimated at +6 ps
+   * - electrical
+     - 2,888 pins over the 227 ps slew limit, worst 9.9 ns
+     - one tie cell on 987 pins
+   * - structure
+     - 15 unread inputs
+     - the origin bits above the tap cache address
+   * - drc, lvs
+     - not run
+     - the finish step wrote no GDS
+   * - record
+     - no row
+     - ``runs/signoff.csv`` did not exist yet
+
+Hold passed by 2.2 ps, power was 24.7 mW on the ``workload`` run, and IR,
+routing, equivalence, gate-level simulation and the mutants passed.
+
+The tie cell came from hierarchical synthesis. At ``TAPS`` = 2 the row
+sequencer's ``lookup_column[0]`` is constant, and synthesis left a tie cell
+and a buffer at the module output. The floorplan's setup repair removed the
+buffer, so the tie cell drove the loads in four other modules. The floorplan
+hook now gives every tie load its own tie cell after that repair.
+
+A first ECO tried to add the tie cells on the routed database and route
+their nets again. Its detailed routing climbed past 640,000 violations in
+the first iteration and was stopped. The ECO now changes no wire. It
+swaps each cell on a path within 10 ps of missing setup, by extracted
+timing, for its SLVT flavour. On route-2 that took one round::
+
+    [INFO FLW-0743] threshold round 1: 8 paths within the margin, 29 cells swapped
+    worst slack max 31.15
+    worst slack min 0.73
+
+The GDS step was added to the finish rule.
