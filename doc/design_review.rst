@@ -167,3 +167,41 @@ at commit 3ed3825).
        the tap macros' address pins while their chip enable is low.
      - ``signoff run --only mutants`` (28 of 30 and 20 of 20 caught),
        ``drops`` and ``lag`` runs (pass)
+   * - R15
+     - At ``TAPS`` = 2 the row sequencer's ``lookup_column[0]`` is always
+       0. Hierarchical synthesis keeps the module boundary, so the logic
+       behind it in the phase table and the lanes stays, and one tie cell
+       came to drive 987 pins with a 9.9 ns slew (2,888 pins over the slew
+       limit in ``signoff run``).
+     - medium
+     - The flow gives every tie load its own tie cell after global
+       placement. The dead logic itself stays until the RTL narrows the
+       column index at ``TAPS`` = 2, which needs both levels built again.
+     - ``signoff run`` of ``filter_part`` (electrical), run ``route-4``
+   * - R16
+     - The partition's origin ports carry the full 13-bit texel coordinate,
+       and only the bits of the tap cache address are read. ``signoff run``
+       finds 15 unread inputs, and the top drives them from spine registers.
+     - low
+     - Not fixed yet. The ports are to be narrowed at both levels in the
+       RTL, which needs both levels built again. Listed as pending.
+     - ``signoff run`` of ``filter_part`` (structure)
+   * - R17
+     - Stacked tap macros that abut leave the M4 wire into the lower read
+       pin of the upper macro too close to the obstruction of the macro
+       below, six router markers that no iteration removed.
+     - medium
+     - One row separates stacked macros.
+     - runs ``route-1`` (6 markers) and ``route-2`` (none)
+   * - R18
+     - The global route estimate read setup up to 75 ps better than
+       extraction on the partition's range lookups (``route-2``: +6 ps
+       estimated, -68.9 ps extracted), and hold at the top's guide macros
+       and fill port registers a few ps better.
+     - high
+     - A scripted ECO on each routed database swaps the cells of paths
+       within 10 ps of missing setup for SLVT, by extracted timing. Hold at
+       the top is not mended yet. A hold margin of 20 ps at global route
+       took in nearly every scan input and was stopped.
+     - ECO on ``route-2`` (+31.2 ps after 29 swaps), runs ``route-4``,
+       ``top-route-1`` (hold -3.7 ps) and ``top-route-2`` (stopped)

@@ -1,11 +1,15 @@
 Runs
 ====
 
-One row a run that decided something. Timing is at the slow corner (SS,
-0.63 V, 100 C) with ideal clocks, placement parasitics, 5% derates and 30 ps
-of setup uncertainty, so it is a placement estimate and not sign-off. The
-SRAM timing rests on the typical-only fakeram views and is an estimate.
-Hold, overflow and DRC are not measured before clock tree and routing.
+One row a run that decided something. Up to placement, timing is at the
+slow corner (SS, 0.63 V, 100 C) with ideal clocks, placement parasitics, 5%
+derates and 30 ps of setup uncertainty, so it is an estimate and not
+sign-off. From the clock tree on, setup is at SS and hold at FF with
+propagated clocks, from the flow's own timing: placement parasitics after
+the tree, extracted wires after routing. Figures from ``signoff run`` are
+named so. The SRAM timing rests on the typical-only fakeram views and is an
+estimate. Hold, overflow and DRC are not measured before clock tree and
+routing.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +104,66 @@ Hold, overflow and DRC are not measured before clock tree and routing.
      - not run
      - 31,785
      - 4,132
+   * - cts-1
+     - ``filter_part``, hold margin 15 ps
+     - clock tree
+     - +27.1
+     - 0
+     - +14.6 (2,528 hold buffers)
+     - not run
+     - not run
+     - not read
+     - not read
+   * - cts-2
+     - ``filter_part``, hold margin 8 ps
+     - clock tree
+     - +24.2
+     - 0
+     - +7.9 (1,130 hold buffers)
+     - not run
+     - not run
+     - not read
+     - not read
+   * - route-1
+     - ``filter_part``, abutted macro stacks
+     - detailed routing
+     - not read
+     - not read
+     - not read
+     - 0
+     - 6
+     - 27,250
+     - 3,574
+   * - route-2
+     - ``filter_part``, one row between macros
+     - finish, ``signoff run``
+     - -68.9
+     - -434
+     - +2.2 (``signoff run``)
+     - 0
+     - 0
+     - 27,232
+     - 3,574
+   * - route-3
+     - ``filter_part``, tie repair at the floorplan
+     - stopped in detailed routing
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+   * - top-route-1
+     - ``sampler``, scan chains 4 and 5, views of ``route-2``
+     - detailed routing, ECO
+     - +56.7
+     - 0
+     - -3.7
+     - 0
+     - 0
+     - 33,590
+     - 4,795
 
 The records of these runs are in ``first_synthesis.rst`` and
 ``first_placement.rst``. The pictures ``filter_part_placed.png`` and

@@ -95,9 +95,14 @@ routing, equivalence, gate-level simulation and the mutants passed.
 
 The tie cell came from hierarchical synthesis. At ``TAPS`` = 2 the row
 sequencer's ``lookup_column[0]`` is constant, and synthesis left a tie cell
-and a buffer at the module output. The floorplan's setup repair removed the
-buffer, so the tie cell drove the loads in four other modules. The floorplan
-hook now gives every tie load its own tie cell after that repair.
+and a buffer at the module output. The buffer removal at the start of
+global placement took the buffer out, so the tie cell drove the loads in
+four other modules. A tie repair in the floorplan hook came too early
+(route-3, stopped in detailed routing, it split 5 other tie nets and not
+this one). The global placement hook now gives every tie load its own tie
+cell, 986 of them on this net. The constant itself is dead logic that
+synthesis could not remove across the module boundary, and is listed in the
+review table.
 
 A first ECO tried to add the tie cells on the routed database and route
 their nets again. Its detailed routing climbed past 640,000 violations in

@@ -1,0 +1,59 @@
+Top clock tree and routing
+==========================
+
+The top was placed with scan chains 4 and 5 stitched, given its clock tree,
+routed and finished. Its placement, clock tree and routing used the
+partition views of ``route-2``. Its finish merged the GDS of the partition
+run named in the run table, and ``signoff run`` read that run's views.
+
+Scan
+----
+
+The top's own flops were swapped for scan flops after the floorplan and
+stitched by location after global placement, one chain per clock. Chain 4
+holds 4,382 ``clk_core`` flops and chain 5 holds 1,402 ``clk_fill`` flops.
+The 18 flops of the reset synchronizers and of the three ``sync_cell``
+instances stay plain. The floorplan check passed its scan items, and
+placement gave WNS +93.8 ps at SS with ideal clocks.
+
+``func.sdc`` held ``scan_en`` at 0, so repair saw no load on its net and
+left 5,788 scan enable pins on the port. The flow now leaves ``scan_en``
+free, which also gives the shift paths between neighbouring flops their
+hold repair. Sign-off's modes still hold it.
+
+Clock tree
+----------
+
+A first tree built from the placed partition views, whose clock pin showed
+the ideal clock's 1,190 fF, put two partitions on one BUFx12 with a 1.9 ns
+slew and balanced against them with 157 delay buffers. With the routed
+views, whose clock pin is the partition's root buffer and whose insertion
+delay is 152 to 196 ps at SS, one delay buffer was enough::
+
+    [INFO CTS-0033] Balancing latency for clock clk_core
+    [INFO CTS-0036]  inserted 1 delay buffers
+
+The top's registers are reached at up to 483 ps and the partitions' clock
+pins at 239 ps. Hold repair after the tree inserted 1,246 buffers for 820
+endpoints. The spine regions were removed after placement, because clock
+and repair buffers join no region and found no free row inside them
+(DPL-0036 on 240 cells).
+
+Routing
+-------
+
+Global routing had no overflow (M3 at 16%). Detailed routing ended with no
+violation. The ECO found no setup path within its margin (+56.7 ps), but
+extraction read hold at -3.65 ps on some fill port registers and -2.2 ps at
+the guide macros' write data, where the global route estimate had passed
+them. A second route (``top-route-2``) repaired hold to 20 ps at global
+route. That margin took in 4,956 endpoints, nearly all of them scan inputs
+between neighbouring flops::
+
+    [INFO RSZ-0046] Found 4956 endpoints with hold violations.
+         2140 |       0 |    2178 |            0 |    +0.3% |  11.445 |   0.000 | ...
+
+It had added 2,178 buffers after ten minutes and was stopped, because the
+misses it was meant for are 13 endpoints, -20.8 ps in all, by the flow's extraction. ``top-route-1``
+stands, and its hold misses are listed as pending. The next route repairs
+the guide macro inputs and the fill port registers by themselves.
