@@ -123,7 +123,7 @@ $(FILTER_PART_WORK)/filter_part_placed.png: $(call content,$(FILTER_PART_RESULTS
 .PHONY: cts-filter_part route-filter_part final-filter_part
 cts-filter_part: $(FILTER_PART_STAGES)/cts.done
 route-filter_part: $(FILTER_PART_STAGES)/route.done
-final-filter_part: $(FILTER_PART_STAGES)/final.done
+final-filter_part: $(FILTER_PART_STAGES)/final.done $(FILTER_PART_WORK)/filter_part_final.png
 
 $(FILTER_PART_STAGES)/cts.done: $(call content,$(FILTER_PART_RESULTS)/3_place.odb flow/filter_part/cts.mk \
     $(FILTER_PART_RESULTS)/3_place.sdc $(FILTER_PART_COMMON))
@@ -143,10 +143,18 @@ $(call content,$(FILTER_PART_RESULTS)/5_route.odb): $(FILTER_PART_STAGES)/route.
 ECO_ARGS := ECO_SETUP_MARGIN=10
 
 $(FILTER_PART_STAGES)/final.done: $(call content,$(FILTER_PART_RESULTS)/5_route.odb $(FILTER_PART_COMMON) \
-    flow/eco/timing_eco.tcl)
+    flow/eco/timing_eco.tcl flow/eco/apply_swaps.tcl)
 	$(ORFS_FILTER_PART) run RUN_SCRIPT=flow/eco/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(ECO_ARGS)
+	$(ORFS_FILTER_PART) run RUN_SCRIPT=flow/eco/apply_swaps.tcl RUN_LOG_NAME_STEM=6_0_swaps
 	$(ORFS_FILTER_PART) do-6_final.sdc do-6_report do-gds
 	@mkdir -p $(@D) && touch $@
+
+$(FILTER_PART_WORK)/filter_part_final.png: $(call content,$(FILTER_PART_RESULTS)/6_final.odb \
+    scripts/layout_image.tcl)
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FILTER_PART_RESULTS)/6_final.odb IMAGE_FILE=$@ \
+	  $(OPENROAD) -exit scripts/layout_image.tcl
+
+$(FILTER_PART_RESULTS)/6_final.odb: $(FILTER_PART_STAGES)/final.done
 
 # Abstract for the top: one session a corner
 FILTER_PART_ABSTRACT_SOURCE ?= 6_final

@@ -94,8 +94,9 @@ $(SAMPLER_STAGES)/route.done: $(call content,$(SAMPLER_RESULTS)/4_cts.odb $(SAMP
 $(call content,$(SAMPLER_RESULTS)/5_route.odb): $(SAMPLER_STAGES)/route.done
 
 $(SAMPLER_STAGES)/final.done: $(call content,$(SAMPLER_RESULTS)/5_route.odb $(SAMPLER_COMMON) \
-    flow/eco/timing_eco.tcl flow/sampler/final_layers.tcl $(FILTER_PART_RESULTS)/6_final.gds)
+    flow/eco/timing_eco.tcl flow/eco/apply_swaps.tcl flow/sampler/final_layers.tcl $(FILTER_PART_RESULTS)/6_final.gds)
 	$(ORFS_SAMPLER) run RUN_SCRIPT=flow/eco/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_eco $(ECO_ARGS)
+	$(ORFS_SAMPLER) run RUN_SCRIPT=flow/eco/apply_swaps.tcl RUN_LOG_NAME_STEM=6_0_swaps
 	$(ORFS_SAMPLER) do-6_final.sdc do-6_report do-gds
 	@mkdir -p $(@D) && touch $@
 

@@ -96,9 +96,11 @@ for stack in targets["stacks"]:
     report(f"{name} pins", sides == [stack["pins_face"]],
            f"pins face {' '.join(sides)}, target {stack['pins_face']}")
     boxes = [inst.getBBox() for inst in members]
-    gap = round(stack.get("gap_um", 0) * block.getDbUnitsPerMicron())
-    stacked = all(upper.yMin() == lower.yMax() + gap and upper.xMin() == lower.xMin()
-                  for lower, upper in zip(boxes, boxes[1:]))
+    # Macro placement snaps each macro to the track grid, so a gap may be a
+    # few tens of nm off the row height that the targets give.
+    gaps = [um(upper.yMin() - lower.yMax()) for lower, upper in zip(boxes, boxes[1:])]
+    stacked = all(abs(gap - stack.get("gap_um", 0)) <= 0.05 for gap in gaps) and \
+        all(upper.xMin() == lower.xMin() for lower, upper in zip(boxes, boxes[1:]))
     height = um(boxes[-1].yMax() - boxes[0].yMin())
     report(f"{name} stack", stacked and abs(height - stack["height_um"]) < 1e-6,
            f"{'one column' if stacked else 'not one column'} with {stack.get('gap_um', 0):g} um "

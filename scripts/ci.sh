@@ -33,6 +33,8 @@ step reset-x make xsim
 step filter_part-design signoff run signoff/filter_part.toml --only lock,design --out build/ci/filter_part_design
 
 # PARTITION THROUGH GLOBAL PLACEMENT
+# Sign-off reads the macros' power views at every corner, early runs too.
+step macro-power-views make macro-power-views
 step filter_part-gp make gp-filter_part
 step filter_part-early signoff run signoff/filter_part.toml \
   --early build/filter_part/results/asap7/filter_part/base/3_3_place_gp.odb --out build/ci/filter_part_early
