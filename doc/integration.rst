@@ -5,7 +5,7 @@ The sampler is delivered as the hardened top level ``sampler``, which
 contains four placed copies of the hardened partition ``filter_part``
 (``u_part0`` to ``u_part3``) and four ``fakeram_256x64`` guide macros. Each
 partition holds eight ``fakeram7_128x64`` macros, so the block holds 36
-macros. Every port is on the south edge of a square outline of about 295 um,
+macros. Every port is on the south edge of a square die of 321.84 um,
 facing the texture front end and the L2 fill path.
 
 Hand-off
@@ -32,7 +32,7 @@ installed tools.
    * - final netlist
      - yes
      - yes, with the partitions as instances
-   * - SPEF, one for each corner
+   * - SPEF, from the flow's one set of extraction rules
      - yes
      - yes, for the top's own nets
    * - SDC for ``func`` and ``shift``
@@ -67,11 +67,11 @@ inside it.
    * - ``clk_core``
      - 1.0 GHz
      - 100 MHz
-     - centre of the south edge, trunk up the spine
+     - centre of the south edge
    * - ``clk_fill``
      - 800 MHz, asynchronous to ``clk_core``
      - 100 MHz
-     - beside it, local tree at the fill FIFO
+     - beside it
 
 ``rst_core_n`` and ``rst_fill_n`` are active low and may assert
 asynchronously. The block synchronizes both. Either input resets the whole
@@ -134,7 +134,7 @@ ascending order.
 * The result link, east of centre.
 * Scan outputs at the east end.
 
-The 521 ports take about 50 um of the 295 um edge at every second M5
+The 521 ports take about 50 um of the 321.84 um edge at every second M5
 track, so the groups sit under the logic that they feed.
 
 Power and bumps
@@ -144,9 +144,12 @@ The block has one supply pair, at 0.7 V nominal and 0.63 V at the SS
 corner. It is fed at bump sites on the top's M9 straps, at a regular pitch
 over the core for both rails, and the M8 and M9 mesh carries the supply
 down to the partitions' M6 pins. The chip's bumps must land on these sites,
-since the top's IR analysis takes them as its sources. The sites come from
-the top's first power grid run and will be given in the specification
-(Elecampane-TU sampler specification, section Power and layers).
+since the top's IR analysis takes them as its sources. Each rail has a
+16 um bump every 50 um in x and y, and the VSS lattice is offset by half a
+pitch, so the rails form a checkerboard 35 um apart, centred on the core.
+``flow/sampler/bumps.tcl`` writes the feed points under each bump onto the
+M9 straps into ``signoff/sampler_bumps.toml``. With them, the top's IR run
+passed (run ``top-route-1``).
 
 The static drop limit of 2.5% a rail is split into 2.0% in the top, from
 the bumps to the partition pins, and 0.5% inside each partition. It is
@@ -155,9 +158,10 @@ to the chip.
 
 Power and IR analysis assume 1.5 mW for each ``fakeram7_128x64`` and
 2.5 mW for each ``fakeram_256x64``, 58 mW for the 36 macros. They use a copy
-of each macro's Liberty without internal power, so these figures are not
-counted twice. The power of each level comes from sign-off's power run on
-the ``workload`` bench activity, which has not been run yet.
+of each macro's Liberty without internal power, written by
+``scripts/macro_power_views.py``, so these figures are not counted twice.
+The power of each level comes from sign-off's power run on the ``workload``
+bench activity. It gave 24.6 mW for a partition (run ``route-4``).
 
 Estimates
 ---------

@@ -154,17 +154,40 @@ routing.
      - not read
      - not read
      - not read
+   * - route-4
+     - ``filter_part``, tie loads split after global placement, ECO
+     - finish, ``signoff run`` (FAIL, 27 passed, 2 pending)
+     - +14.7 (``signoff run``)
+     - 0
+     - +3.9 (``signoff run``)
+     - 0
+     - 0
+     - 28,355
+     - 3,628
    * - top-route-1
      - ``sampler``, scan chains 4 and 5, views of ``route-2``
      - detailed routing, ECO
      - +56.7
      - 0
-     - -3.7
+     - -2.9 (``signoff run``, 8 endpoints)
      - 0
      - 0
      - 33,590
      - 4,795
+   * - top-route-2
+     - ``sampler``, hold margin 20 ps at global route
+     - stopped in global route repair
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - not read
 
-The records of these runs are in ``first_synthesis.rst`` and
-``first_placement.rst``. The pictures ``filter_part_placed.png`` and
-``sampler_placed.png`` are of ``place-2`` and ``place-top-2``.
+The records of these runs are in ``first_synthesis.rst``,
+``first_placement.rst``, ``partition_route.rst`` and ``top_route.rst``. The
+pictures ``filter_part_placed.png`` and ``sampler_placed.png`` are of
+``place-2`` and ``place-top-2``, and ``filter_part_routed.png`` and
+``sampler_routed.png`` of ``route-4`` and ``top-route-1``. The figures of
+each full ``signoff run`` are in ``signoff.csv``, which the command writes.

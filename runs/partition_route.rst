@@ -115,3 +115,45 @@ timing, for its SLVT flavour. On route-2 that took one round::
     worst slack min 0.73
 
 The GDS step was added to the finish rule.
+
+Route-4
+-------
+
+With every tie load split after global placement (986 tie cells on the
+constant net), the router ended with no violation after 12 iterations. By
+extraction the ECO found two paths within its margin and swapped 7 cells::
+
+    worst slack max 5.19
+    [INFO FLW-0743] threshold round 1: 2 paths within the margin, 7 cells swapped
+    worst slack max 14.72
+    worst slack min 3.02
+
+The first finish of this run wrote the database after extraction, which
+drops the router's patches in memory. ``signoff run`` then found 8,000
+Min_Area and 2,200 Corner_Spacing markers and four GDS wires missing. The
+ECO now only writes its list of swaps, and a second session applies them
+to the routed database.
+
+.. list-table:: ``signoff run`` of ``filter_part`` on route-4
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - pass, setup +14.7 ps at SS, hold +3.9 ps at FF
+   * - routing, lvs, drc
+     - pass
+   * - power, ir
+     - pass, 24.6 mW on the ``workload`` run
+   * - bench, gatesim, mutants, coverage, equiv
+     - pass
+   * - structure
+     - fail, 15 unread origin inputs (pending)
+   * - electrical
+     - fail, 58 pins at SS over the 227 ps slew limit, worst 239 ps, on a
+       129-pin net behind a BUFx24 (pending)
+
+The verdict was SIGNOFF FAIL with 27 checks passed, since the pending
+rows were written after the run started. Flat timing across both levels
+gave setup +14.7 ps at SS and hold -3.2 ps at FF on 26 endpoints of the
+top.

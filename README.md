@@ -11,39 +11,72 @@ macros, weights every tap by a spatial weight times a range weight, and
 normalizes the sums through a reciprocal. The design targets ASAP7 at
 1.0 GHz at the SS corner (0.63 V, 100 C) and holds 36 macros.
 
-![filter_part after detailed placement](runs/filter_part_placed.png)
+![sampler after routing](runs/sampler_routed.png)
 
-`filter_part` after detailed placement (run `place-2`): the even word
-column of the tap cache on the west edge, the odd column on the east edge,
-and the ports on the east edge.
+`sampler` after routing and finish (run `top-route-1`): the four
+partitions in the corners of the upper part, the spine between them, the
+guide macros beside the south partitions, and every port on the south edge.
 
-**Status: not signed off.** Both levels are synthesized and placed. Clock
-trees, routing, GDS and the full `signoff run` have not been done yet.
+**Status: not signed off.** Both levels have been taken from RTL to GDS
+and through the full `signoff run`. Neither gives SIGNOFF PASS yet. The
+misses are listed in `signoff/pending` and below.
 
 ## Targets and measured results
 
-Figures from placement are estimates. They use ideal clocks and placement
-parasitics, and the SRAM timing rests on the kit's typical-only fakeram
-views. The run names refer to `runs/README.rst`. The bench, mutant and
-coverage figures are from the commit that adds this table.
+Figures are from the runs named in `runs/README.rst`, at commit 1bc2922,
+unless a row names another source. Partition figures are from `route-4`.
+Top figures are from `top-route-1`, which was placed and routed against the
+partition views of `route-2`. SRAM timing rests on the kit's typical-only
+fakeram views and is an estimate.
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
 | hit latency, cycles (`TAPS` = 2) | at most 16 / `TAPS` + 22 = 30 | 29 | bench `workload` |
 | hit throughput, pixels per 1000 cycles | at least 250 x `TAPS` = 500 | 500 | bench `workload` |
-| bench runs passing | 11 of 11 | 11 of 11 | `signoff run --only lock,design,bench` |
-| mutants caught | 26 of 30 and 14 of 20 | 25 of 30 (pending) and 19 of 20 | `signoff run --only mutants` |
-| line and branch coverage | 90% | passed | `signoff run --only coverage` |
-| `filter_part` setup WNS at SS, placed | no worse than -50 ps now, 0 at sign-off | +10.8 ps | `place-2` |
-| `sampler` setup WNS at SS, placed | no worse than -50 ps now, 0 at sign-off | +34.7 ps | `place-top-2` |
-| `filter_part` cells | about 26,000 | 25,770 synthesized, 25,359 placed | `synth-2`, `place-2` |
-| `sampler` own cells | about 16,000 (limits: 32,000, bar 48,000) | 28,314 synthesized, 31,785 placed | `synth-top-2`, `place-top-2` |
-| whole design | about 120,000 cells, 36 macros | about 133,000 cells, 36 macros | placement |
-| start utilization | 54% partition, 52% top | 54.23%, 52.06% | `place-2`, `place-top-2` |
-| SLVT share | at most 35% at each level | 29.4% partition, 20.5% top (placed); 35.2% partition at synthesis | `place-2`, `place-top-2` |
-| withdrawn 256x128 shape | in no netlist | none | `make check-withdrawn` |
-| static IR drop | 0.5% partition, 2.0% top | not run | |
-| timing at every corner and mode, DRC, LVS | sign-off | not run | |
+| bench runs passing | 12 of 12 | 12 of 12 | `signoff run` of both levels |
+| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `signoff run --only mutants` on `sampler` |
+| line and branch coverage | 90% | passed | `signoff run` of both levels |
+| `filter_part` setup at SS, extracted | 0 ps | +14.7 ps | `signoff run`, `route-4` |
+| `filter_part` hold at FF, extracted | 0 ps | +3.9 ps | `signoff run`, `route-4` |
+| `sampler` setup at SS, extracted | 0 ps | passed | `signoff run`, `top-route-1` |
+| `sampler` hold at FF, extracted | 0 ps | -2.9 ps, 8 endpoints (pending) | `signoff run`, `top-route-1` |
+| flat timing across the hierarchy | 0 ps in every mode and corner | setup +14.7 ps at SS; hold +10.5 ps at SS, -3.2 ps at FF with 26 endpoints (pending) | `make flat-timing` |
+| slew | 227 ps | 239 ps at SS on 58 partition pins (pending); 2.97 ns on the top's `scan_mode` net (pending) | `signoff run` |
+| `filter_part` cells | about 26,000 | 25,764 synthesized, 28,355 routed | `route-4` |
+| `sampler` own cells | about 16,000 (limits: 32,000, bar 48,000) | 28,314 synthesized, 33,590 routed | `top-route-1` |
+| whole design | about 120,000 cells, 36 macros | 147,010 cells, 36 macros | `make check-targets` |
+| outlines (die, core) | square | 108 um and 105.84 um; 321.84 um and 319.68 um | `route-4`, `top-route-1` |
+| start utilization | 54% partition, 52% top | 54.23%, 52.06% | outline records |
+| SLVT share | at most 35% at each level | 26.5% partition, 19.7% top (routed); 35.2% partition at synthesis (pending) | `make check-targets` |
+| channels between partitions | at most 12 um | 4.32 um | `make check-targets` |
+| static IR drop | 0.5% partition, 2.0% top | passed at both levels | `signoff run` |
+| power on the `workload` run | none stated | 24.6 mW a partition | `signoff run`, `route-4` |
+| DRC, LVS | sign-off | partition passes both; top LVS fails on stale partition pins (pending) | `signoff run` |
+| scan shift through every chain | every chain | 4 of 4 partition chains; top chains see below | `make scan-sim-filter_part`, `make scan-sim-sampler` |
+| withdrawn 256x128 shape | in no netlist | none | `make check-withdrawn`, `make check-targets` |
+
+
+## Sign-off
+
+`signoff run signoff/filter_part.toml` on `route-4`: SIGNOFF FAIL with 27
+checks passed and 2 failed, structure (15 unread origin inputs) and
+electrical (58 pins over the slew limit). Both are listed in
+`signoff/pending`, so the next run ends OPEN.
+
+`signoff run signoff/sampler.toml` on `top-route-1`: see `signoff/pending`
+for every miss. The top was placed and routed against the pin positions of
+the partition's `route-2` views, which moved by 64 nm in `route-4`, so its
+LVS finds the partition pins open and the LEF comparison differs. The top
+is being built again against the `route-4` views.
+
+The project's own checks: `make flat-timing` fails on 26 hold endpoints at
+FF (-3.2 ps), `make check-targets` fails only the partition's SLVT share at
+synthesis, `make xsim` and `make scan-sim-filter_part` pass.
+
+RTL freeze is not declared. The sign-off runs call for two RTL changes
+(review findings R15 and R16): the partition's origin ports are to be
+narrowed to the bits it reads, and the constant column bit at `TAPS` = 2
+removed.
 
 ## Layout of the repository
 
@@ -69,36 +102,37 @@ used. The flow builds a run-time copy of the ASAP7 platform under
 
 ## Use
 
-The test command is `bash .ci/run`, which runs `make ci`:
+The test command is `bash .ci/run`, which runs `make ci` (about 13 minutes
+on this machine):
 
 - the model's unit tests and a check that the cases are current,
-- `signoff run signoff/sampler.toml --only lock,design,bench,mutants`,
+- `signoff run signoff/sampler.toml --only lock,design,bench,mutants,coverage`,
+- the four-state reset simulation (`make xsim`),
 - `signoff run signoff/filter_part.toml --only lock,design`,
-- the partition flow through global placement, its early sign-off and the
-  project's floorplan and scan check on that database,
+- the macro power views, the partition flow through global placement, its
+  early sign-off, the project's floorplan and scan check and the scan shift
+  simulation on that database,
 - the top's synthesis and its early sign-off, and the check that no netlist
   names the withdrawn shape.
 
-`make` builds the partition through placement and its abstract;
-`make place-sampler` places the top from that abstract. `build/` may be a
-link to a cache folder; every stage is redone when its inputs' content
-changes.
+`make signoff` rebuilds both levels from a clean checkout to GDS, with the
+timing ECO, writes the hand-off views (`make handoff`, into
+`build/handoff`), runs `signoff run` on the partition and then on the top,
+and runs the project's checks (`scripts/signoff.sh`). It takes a few hours.
+`build/` may be a link to a cache folder, and every stage is redone when
+its inputs' content changes.
 
 ## Open items
 
-- Clock trees, routing, GDS, the partition's routed views and the full
-  `signoff run` of both levels are not done, so nothing is signed off.
-- The top's scan flops and chains 4 and 5 are not inserted yet, so the
-  top's floorplan check fails its two scan items.
-- SLVT is 35.2% of the partition's cells after synthesis and 29.4% after
-  placement repair. The flow has no Vt recovery step yet.
-- The Liberty copies without internal power for power and IR (review
-  finding R9) are not made yet.
-- The mutant check catches 25 of 30 mutants, one short of its bar, and
-  stands in `signoff/pending`. The survivors are listed there and in the
-  review table (finding R14).
-- The top's south strip is lightly filled, because the outline follows the
-  52% start utilization with the partitions counted as macros.
-- The partition abstract comes from the placed database with ideal clocks.
-  It must be rewritten from the routed partition before the top's timing
-  means anything at its boundary.
+- The misses in `signoff/pending`, each with its figure and cause.
+- The top's hold at the fill port registers and the guide macros' inputs
+  misses by up to 2.9 ps after extraction. A hold margin of 20 ps at global
+  route took in nearly every scan input and was stopped (`runs/top_route.rst`).
+- The top's `scan_mode` net is not buffered, because `func.sdc` holds it
+  constant and repair leaves constant nets alone.
+- Two of the 30 mutants survive the bench, within the bar of 26 (review
+  finding R14).
+- The whole design has 147,010 cells against the estimate of about
+  120,000. The top's own logic is about twice its estimate (review finding
+  R13).
+- CI takes about 13 minutes, inside the 20-minute aim.
