@@ -52,7 +52,7 @@ fakeram views and is an estimate.
 | static IR drop | 0.5% partition, 2.0% top | passed at both levels | `signoff run` |
 | power on the `workload` run | none stated | 24.6 mW a partition | `signoff run`, `route-4` |
 | DRC, LVS | sign-off | partition passes both; top LVS fails on stale partition pins (pending) | `signoff run` |
-| scan shift through every chain | every chain | 4 of 4 partition chains; top chains see below | `make scan-sim-filter_part`, `make scan-sim-sampler` |
+| scan shift through every chain | every chain | 4 of 4 partition chains (648 and 649 flops), 6 of 6 top chains (1,402 to 4,382 flops) | `make scan-sim-filter_part`, `make scan-sim-sampler` |
 | withdrawn 256x128 shape | in no netlist | none | `make check-withdrawn`, `make check-targets` |
 
 
@@ -71,7 +71,8 @@ is being built again against the `route-4` views.
 
 The project's own checks: `make flat-timing` fails on 26 hold endpoints at
 FF (-3.2 ps), `make check-targets` fails only the partition's SLVT share at
-synthesis, `make xsim` and `make scan-sim-filter_part` pass.
+synthesis, and `make xsim`, `make scan-sim-filter_part` and
+`make scan-sim-sampler` pass.
 
 RTL freeze is not declared. The sign-off runs call for two RTL changes
 (review findings R15 and R16): the partition's origin ports are to be
