@@ -57,3 +57,36 @@ It had added 2,178 buffers after ten minutes and was stopped, because the
 misses it was meant for are 13 endpoints, -20.8 ps in all, by the flow's extraction. ``top-route-1``
 stands, and its hold misses are listed as pending. The next route repairs
 the guide macro inputs and the fill port registers by themselves.
+
+Sign-off of top-route-1
+-----------------------
+
+``signoff run`` passed 23 checks, DRC, routing, IR, power (125 mW with the
+partitions' own runs), mutants and coverage among them, and failed six:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - slack
+     - hold -2.9 ps at FF, 8 endpoints
+     - the fill port registers, which the global route estimate passed
+   * - electrical
+     - 91 pins over the slew limit, worst 2.97 ns
+     - ``scan_mode``, held constant in ``func.sdc``, was never buffered
+   * - lvs, macros
+     - 958 open nets, 252 LEF differences
+     - the partition pins moved by 64 nm between ``route-2`` and ``route-4``
+   * - gatesim
+     - every gate-level run stops at the first clock edge
+     - the pixel queue assertion in ``u_part0`` with registers started at
+       all ones; lowering the bench reset just after time zero did not
+       change it, and the cause is not found
+   * - levels
+     - the partition's run is not PASS
+     - its structure and electrical misses
+
+The scan shift simulation passed all six chains (1,402 to 4,382 flops, 21
+minutes in Icarus).

@@ -29,8 +29,8 @@ module sampler_tb;
   // DUT PORTS
   logic         clk_core    = 1'b0;
   logic         clk_fill    = 1'b0;
-  logic         rst_core_n  = 1'b1;
-  logic         rst_fill_n  = 1'b1;
+  logic         rst_core_n  = 1'b0;
+  logic         rst_fill_n  = 1'b0;
   logic         req_valid   = 1'b0;
   logic         req_ready;
   logic         req_config  = 1'b0;
@@ -674,13 +674,6 @@ module sampler_tb;
   endtask
 
   initial begin
-    // The power-on reset falls just after time zero. A netlist's
-    // asynchronous reset flops act on the edge, and a level already low at
-    // time zero gives them none.
-    #(core_period_ns / 100.0);
-    rst_core_n = 1'b0;
-    rst_fill_n = 1'b0;
-
     phase_number         = 0;
     measuring            = 1'b0;
     phase_start_cycle    = 0;

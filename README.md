@@ -63,11 +63,17 @@ checks passed and 2 failed, structure (15 unread origin inputs) and
 electrical (58 pins over the slew limit). Both are listed in
 `signoff/pending`, so the next run ends OPEN.
 
-`signoff run signoff/sampler.toml` on `top-route-1`: see `signoff/pending`
-for every miss. The top was placed and routed against the pin positions of
-the partition's `route-2` views, which moved by 64 nm in `route-4`, so its
-LVS finds the partition pins open and the LEF comparison differs. The top
-is being built again against the `route-4` views.
+`signoff run signoff/sampler.toml` on `top-route-1`: SIGNOFF FAIL with 23
+checks passed, DRC, routing, IR, power (125 mW), mutants and coverage among
+them, and 6 failed: slack (hold -2.9 ps at 8 fill port registers),
+electrical (the unbuffered `scan_mode` net), gatesim (a pixel queue
+assertion at the first clock edge when the netlist's registers start at all
+ones, cause not found), LVS and macros (stale partition pins) and levels
+(the partition is not PASS). The top was placed and routed against the pin
+positions of the partition's `route-2` views, which moved by 64 nm in
+`route-4`, so its LVS finds the partition pins open and the LEF comparison
+differs. Building the top again against the `route-4` views is the next
+run.
 
 The project's own checks: `make flat-timing` fails on 26 hold endpoints at
 FF (-3.2 ps), `make check-targets` fails only the partition's SLVT share at
