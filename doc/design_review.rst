@@ -7,9 +7,9 @@ recomputed its budgets. Findings R1 to R9 come from that review. R10 to R12
 come from a second reading of the specification that grew out of the plan.
 The specification carries every fix below.
 
-Runs marked "not run yet" are planned and have not been run. The bench runs
-all pass on the RTL at ``TAPS`` = 2 (``signoff run --only lock,design,bench``
-at commit 3ed3825).
+R15 to R18 come from the first runs through routing and sign-off. The bench
+runs all pass on the RTL at ``TAPS`` = 2 (``signoff run`` of both levels at
+commit 1bc2922).
 
 .. list-table::
    :header-rows: 1
@@ -106,8 +106,9 @@ at commit 3ed3825).
      - Power and IR use a run-time copy of each macro's Liberty without
        internal power, so the stated figures stand alone beside 0.13 mW of
        leakage.
-     - power report of each level, showing each macro at its stated figure
-       and leakage, and the IR run of each level (not run yet)
+     - power and IR checks of ``signoff run`` at both levels, with the
+       copies written by ``scripts/macro_power_views.py`` (pass: 24.6 mW a
+       partition in ``route-4``, 125 mW for the top in ``top-route-1``)
    * - R10
      - A request that is not a 2x2 quad issues as four passes, and the
        front end could not see when each pass issued. Under result
@@ -132,7 +133,8 @@ at commit 3ed3825).
      - medium
      - Each hardened partition counts in the top's power and IR with its own
        signed-off power, which sign-off requires before it analyses the top.
-     - power and IR runs of ``sampler`` (not run yet)
+     - power and IR checks of ``signoff run`` on ``sampler`` (pass in
+       ``top-route-1``, with the partition's own run of ``route-4``)
    * - R13
      - The first synthesis of the top's own logic gave 55,505 cells, over the
        sign-off bar of 48,000. Eight scale multipliers, an eight-entry fill
