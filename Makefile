@@ -126,6 +126,7 @@ route-filter_part: $(FILTER_PART_STAGES)/route.done
 final-filter_part: $(FILTER_PART_STAGES)/final.done $(FILTER_PART_WORK)/filter_part_final.png
 
 $(FILTER_PART_STAGES)/cts.done: $(call content,$(FILTER_PART_RESULTS)/3_place.odb flow/filter_part/cts.mk \
+    flow/clock/cts_prepare.tcl flow/clock/cts_finish.tcl \
     $(FILTER_PART_RESULTS)/3_place.sdc $(FILTER_PART_COMMON))
 	$(ORFS_FILTER_PART) do-cts
 	@mkdir -p $(@D) && touch $@

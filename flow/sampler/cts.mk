@@ -4,9 +4,10 @@
 # guide macros join the register tree after it is built, and timing is
 # repaired once the SDC has been read again with the tree in place.
 export PRE_CTS_TCL = $(SAMPLER_DIR)/cts_prepare.tcl
-export POST_CTS_TCL = $(SAMPLER_DIR)/cts_finish.tcl
+export MACRO_CLOCK_TCL = $(dir $(SAMPLER_DIR))clock/cts_prepare.tcl
+export POST_CTS_TCL = $(dir $(SAMPLER_DIR))clock/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export TOP_SDC_FILE = $(SDC_FILE)
+export BUDGET_SDC_FILE = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # REPAIR MARGINS

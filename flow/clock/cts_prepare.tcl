@@ -4,7 +4,7 @@
 set_wire_rc -clock -layer M5
 
 # MACRO CLOCK PINS
-# The tree builder would put the tap macros on a tree of their own, clocked
+# The tree builder would put the SRAM macros on a tree of their own, clocked
 # well ahead of the registers that take their read data. Their clock pins
 # come off the net here and join the register tree after it is built.
 # Only registers that share the macro's own clock net, ahead of any clock
@@ -12,7 +12,7 @@ set_wire_rc -clock -layer M5
 set ::macro_clock_pins {}
 set ::macro_clock_peers {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if { [[$inst getMaster] isBlock] } {
+  if { [string match fakeram* [[$inst getMaster] getName]] } {
     set pin [$inst findITerm clk]
     set net [$pin getNet]
     foreach iterm [$net getITerms] {

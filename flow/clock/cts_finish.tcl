@@ -45,7 +45,7 @@ foreach entry $::macro_clock_pins {
 # the wires are estimated first.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-source $::env(PART_SDC_FILE)
+source $::env(BUDGET_SDC_FILE)
 estimate_parasitics -placement
 report_clock_skew
 repair_timing_helper
