@@ -109,8 +109,9 @@ used. The flow builds a run-time copy of the ASAP7 platform under
 
 ## Use
 
-The test command is `bash .ci/run`, which runs `make ci` (about 13 minutes
-on this machine):
+The test command is `bash .ci/run`, which runs `make ci`. In a fresh clone
+with an empty HOME, at commit 0af9e2c, it passed its 13 steps in about 15
+minutes on this machine:
 
 - the model's unit tests and a check that the cases are current,
 - `signoff run signoff/sampler.toml --only lock,design,bench,mutants,coverage`,
@@ -142,4 +143,5 @@ its inputs' content changes.
 - The whole design has 147,010 cells against the estimate of about
   120,000. The top's own logic is about twice its estimate (review finding
   R13).
-- CI takes about 13 minutes, inside the 20-minute aim.
+- The top's rebuild against the partition's `route-4` views, which should
+  clear its LVS and LEF misses, has not been signed off yet.
