@@ -174,6 +174,16 @@ routing.
      - 0
      - 33,590
      - 4,795
+   * - top-route-3
+     - ``sampler``, rebuilt against the views of ``route-4``
+     - finish, ECO (no swap), partial ``signoff run``
+     - +28.9
+     - 0
+     - -1.1
+     - 0
+     - 0
+     - 33,228
+     - 4,761
    * - top-route-2
      - ``sampler``, hold margin 20 ps at global route
      - stopped in global route repair

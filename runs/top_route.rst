@@ -77,8 +77,11 @@ partitions' own runs), mutants and coverage among them, and failed six:
      - 91 pins over the slew limit, worst 2.97 ns
      - ``scan_mode``, held constant in ``func.sdc``, was never buffered
    * - lvs, macros
-     - 958 open nets, 252 LEF differences
-     - the partition pins moved by 64 nm between ``route-2`` and ``route-4``
+     - 958 open nets at the partition pins, 252 LEF differences in the
+       implant obstructions
+     - not found; a rebuild against the ``route-4`` views
+       (``top-route-3``) gives the same, so the 64 nm move of the partition
+       pins between ``route-2`` and ``route-4`` is not the cause
    * - gatesim
      - every gate-level run stops at the first clock edge
      - the pixel queue assertion in ``u_part0`` with registers started at
@@ -90,3 +93,13 @@ partitions' own runs), mutants and coverage among them, and failed six:
 
 The scan shift simulation passed all six chains (1,402 to 4,382 flops, 21
 minutes in Icarus).
+
+Top-route-3
+-----------
+
+The top was built again from synthesis against the views of ``route-4``.
+It routed with no violation, and the ECO found no path within its margin
+(+28.9 ps setup, -1.1 ps hold by the flow's extraction). A partial
+``signoff run`` (lvs, macros, slack, electrical) gave the same 958 LVS
+opens and 252 LEF differences, hold -3.1 ps at 2 endpoints, and the
+``scan_mode`` slew on 26 pins.

@@ -68,12 +68,12 @@ checks passed, DRC, routing, IR, power (125 mW), mutants and coverage among
 them, and 6 failed: slack (hold -2.9 ps at 8 fill port registers),
 electrical (the unbuffered `scan_mode` net), gatesim (a pixel queue
 assertion at the first clock edge when the netlist's registers start at all
-ones, cause not found), LVS and macros (stale partition pins) and levels
-(the partition is not PASS). The top was placed and routed against the pin
-positions of the partition's `route-2` views, which moved by 64 nm in
-`route-4`, so its LVS finds the partition pins open and the LEF comparison
-differs. Building the top again against the `route-4` views is the next
-run.
+ones, cause not found), LVS (958 nets open at the partition pins, cause not
+found), macros (the partition LEF's implant obstructions differ from the
+top database's copy) and levels (the partition is not PASS). A rebuild of
+the top against the `route-4` views (`top-route-3`) gave the same LVS and
+LEF results in a partial `signoff run`, hold -3.1 ps at 2 endpoints and
+the same `scan_mode` slew.
 
 The project's own checks: `make flat-timing` fails on 26 hold endpoints at
 FF (-3.2 ps), `make check-targets` fails only the partition's SLVT share at
@@ -143,5 +143,5 @@ its inputs' content changes.
 - The whole design has 147,010 cells against the estimate of about
   120,000. The top's own logic is about twice its estimate (review finding
   R13).
-- The top's rebuild against the partition's `route-4` views, which should
-  clear its LVS and LEF misses, has not been signed off yet.
+- The top's LVS opens at the partition pins and the LEF comparison are not
+  understood yet.
