@@ -7,7 +7,7 @@ recomputed its budgets. Findings R1 to R9 come from that review. R10 to R12
 come from a second reading of the specification that grew out of the plan.
 The specification carries every fix below.
 
-R15 to R18 come from the first runs through routing and sign-off. The bench
+R15 to R20 come from the first runs through routing and sign-off. The bench
 runs all pass on the RTL at ``TAPS`` = 2 (``signoff run`` of both levels at
 commit 1bc2922).
 
@@ -177,17 +177,21 @@ commit 1bc2922).
        limit in ``signoff run``).
      - medium
      - The flow gives every tie load its own tie cell after global
-       placement. The dead logic itself stays until the RTL narrows the
-       column index at ``TAPS`` = 2, which needs both levels built again.
-     - ``signoff run`` of ``filter_part`` (electrical), run ``route-4``
+       placement. The row sequencer now passes only the half bit to the
+       phase table, which forms each lane's column from it at ``TAPS`` = 2,
+       so the dead logic is gone (SLVT share at synthesis 35.2% before,
+       34.2% after).
+     - ``signoff run`` of ``filter_part`` (electrical), runs ``route-4`` and
+       ``route-5``
    * - R16
      - The partition's origin ports carry the full 13-bit texel coordinate,
        and only the bits of the tap cache address are read. ``signoff run``
        finds 15 unread inputs, and the top drives them from spine registers.
      - low
-     - Not fixed yet. The ports are to be narrowed at both levels in the
-       RTL, which needs both levels built again. Listed as pending.
-     - ``signoff run`` of ``filter_part`` (structure)
+     - The origin ports now carry origin x bits 5:0 and y bits 4:0 at both
+       levels, from the issue unit's stage 6 register on.
+     - ``signoff run`` of ``filter_part`` (structure) on ``route-4`` (fail)
+       and ``route-5``
    * - R17
      - Stacked tap macros that abut leave the M4 wire into the lower read
        pin of the upper macro too close to the obstruction of the macro
@@ -207,3 +211,29 @@ commit 1bc2922).
        took in nearly every scan input and was stopped.
      - ECO on ``route-2`` (+31.2 ps after 29 swaps), runs ``route-4``,
        ``top-route-1`` (hold -3.7 ps) and ``top-route-2`` (stopped)
+   * - R19
+     - The top's floorplan stage was redone only when the top's netlist or
+       its settings changed, while the database carries the partition's
+       LEF from synthesis on. A partition run that moved its pins by 64 nm
+       and changed its implant obstructions left the top routed to the old
+       pins: ``signoff run`` found 958 nets open at the partition pins in
+       LVS and 252 LEF differences, with the router's own check clean.
+     - high
+     - The top's floorplan stage now also depends on the content of the
+       partition's LEF, so a new LEF rebuilds the top from the floorplan on.
+     - ``signoff run`` of ``sampler`` (lvs, macros) on ``top-route-1`` and
+       ``top-route-3`` (fail) and on the rebuilt top
+   * - R20
+     - The partition's reset comes from a spine register without a reset.
+       When the top's netlist starts at all ones, that register can read
+       released at the first clock edge while the partition's pixel queue
+       starts full and its input register valid, so the queue's assertion
+       fails in every gate-level run of the top, before any reset reached
+       the partition. In hardware the next edge resets the partition and
+       the lost cycle is harmless.
+     - low
+     - The partition's assertions (pixel queue, row sequencer) are checked
+       from the first reset on. A rerun of the failing gate-level run with
+       that change alone passed.
+     - ``signoff run`` of ``sampler`` (gatesim) on ``top-route-1`` (fail) and
+       on the rebuilt top

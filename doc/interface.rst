@@ -165,8 +165,9 @@ synchronized by the top and acts synchronously.
      - a pixel is dispatched
    * - ``pix_origin_x``, ``pix_origin_y``
      - in
-     - 13, 13
-     - footprint origin, two's complement
+     - 6, 5
+     - footprint origin, x bits 5:0 and y bits 4:0, the tap cache address
+       bits of the two's complement origin
    * - ``pix_phase_x``, ``pix_phase_y``
      - in
      - 4, 4

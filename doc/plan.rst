@@ -744,7 +744,7 @@ Partition, as the west copy (R0):
   leave about 67 um of width between them.
 * The depth muxes sit at the stack pins. The rotator, lanes, accumulators
   and normalizer run along the middle.
-* The 372 ports are on the east edge, on M4 and M6. Beside the odd stack
+* The 357 ports are on the east edge, on M4 and M6. Beside the odd stack
   they use M6 only, since the macros block M1 to M4. At every second M6
   track (128 nm) they need about 48 um of the 86.4 um that the stack
   covers.

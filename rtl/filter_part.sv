@@ -7,8 +7,8 @@ module filter_part #(
 
   // pixel dispatch
   input  logic         pix_valid,
-  input  logic [12:0]  pix_origin_x,
-  input  logic [12:0]  pix_origin_y,
+  input  logic [5:0]   pix_origin_x,   // the tap cache address bits of the
+  input  logic [4:0]   pix_origin_y,   // footprint origin
   input  logic [3:0]   pix_phase_x,
   input  logic [3:0]   pix_phase_y,
   input  logic [7:0]   pix_guide,
@@ -40,7 +40,7 @@ module filter_part #(
 
   // Pixel record in the queue. The tap cache address needs only origin x
   // bits 5:0 and origin y bits 4:0, and the masks come from the top, so the
-  // upper origin bits are not kept.
+  // ports carry no more of the origin.
   localparam int PIXEL_BITS = 35;
 
   logic                   pixel_valid_9;
@@ -71,7 +71,7 @@ module filter_part #(
   logic                   read_blocked;
   logic                   read_done;
   logic [3:0]             lookup_phase_x;
-  logic [1:0]             lookup_column;
+  logic                   lookup_half;
   logic [3:0]             lookup_phase_y;
   logic [1:0]             lookup_row;
 
@@ -113,17 +113,13 @@ module filter_part #(
 
   // INPUT REGISTERS
 
-  // The origin bits above the cache address and the scan inputs have no
-  // load in the RTL. The flow stitches the scan chains.
+  // The scan inputs have no load in the RTL. The flow stitches the scan
+  // chains.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [12:0] unused_origin_x;
-  logic [12:0] unused_origin_y;
   logic        unused_scan_en;
   logic [3:0]  unused_scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign unused_origin_x = pix_origin_x;
-  assign unused_origin_y = pix_origin_y;
   assign unused_scan_en = scan_en;
   assign unused_scan_in = scan_in;
 
@@ -141,7 +137,7 @@ module filter_part #(
     end
     else begin
       pixel_valid_9 <= pix_valid;
-      pixel_9 <= {pix_mask, pix_guide, pix_phase_y, pix_phase_x, pix_origin_y[4:0], pix_origin_x[5:0]};
+      pixel_9 <= {pix_mask, pix_guide, pix_phase_y, pix_phase_x, pix_origin_y, pix_origin_x};
       tap_we_q <= tap_we;
       tap_addr_q <= tap_addr;
       tap_wdata_q <= tap_wdata;
@@ -192,7 +188,7 @@ module filter_part #(
     .read_odd_first    (read_odd_first),
     .read_done         (read_done),
     .lookup_phase_x    (lookup_phase_x),
-    .lookup_column     (lookup_column),
+    .lookup_half       (lookup_half),
     .lookup_phase_y    (lookup_phase_y),
     .lookup_row        (lookup_row),
     .tag_valid         (tag_valid),
@@ -238,7 +234,7 @@ module filter_part #(
     .write_address (cfg_addr_q[5:0]),
     .write_data    (cfg_wdata_q),
     .phase_x       (lookup_phase_x),
-    .column_base   (lookup_column),
+    .column_half   (lookup_half),
     .phase_y       (lookup_phase_y),
     .row           (lookup_row),
     .spatial_x     (spatial_x),

@@ -55,8 +55,8 @@ module issue_unit #(
 
   // PIXEL, STAGE 7
   output logic [3:0]        pix_valid,
-  output logic [3:0][12:0]  pix_origin_x,
-  output logic [3:0][12:0]  pix_origin_y,
+  output logic [3:0][5:0]   pix_origin_x,    // the tap cache address bits
+  output logic [3:0][4:0]   pix_origin_y,
   output logic [3:0][3:0]   pix_phase_x,
   output logic [3:0][3:0]   pix_phase_y,
   output logic [3:0][7:0]   pix_mask,
@@ -236,8 +236,8 @@ module issue_unit #(
   logic [3:0][1:0]          read_bank;
   logic [3:0][2:0]          read_byte;
   logic [3:0]               issue_pixels;
-  logic [12:0]              origin_x_6;
-  logic [12:0]              origin_y_6;
+  logic [5:0]               origin_x_6;      // the tap cache address bits
+  logic [4:0]               origin_y_6;
   logic                     step_x_6;
   logic                     step_y_6;
   logic [1:0][3:0]          phase_x_6;       // by column
@@ -246,8 +246,8 @@ module issue_unit #(
   logic [1:0][3:0]          rows_6;
 
   // pixel register, stage 7
-  logic [1:0][12:0]         origin_x_7;
-  logic [1:0][12:0]         origin_y_7;
+  logic [1:0][5:0]          origin_x_7;      // the tap cache address bits
+  logic [1:0][4:0]          origin_y_7;
   logic [1:0][3:0]          phase_x_7;
   logic [1:0][3:0]          phase_y_7;
   logic [1:0][3:0]          columns_7;
@@ -535,8 +535,8 @@ module issue_unit #(
     gr_addr <= read_addr;
     gr_bank <= read_bank;
     gr_byte <= read_byte;
-    origin_x_6 <= current.origin_x;
-    origin_y_6 <= current.origin_y;
+    origin_x_6 <= current.origin_x[5:0];
+    origin_y_6 <= current.origin_y[4:0];
     step_x_6 <= current.quad & current.step_x;
     step_y_6 <= current.quad & current.step_y;
     phase_x_6 <= {current.quad ? current.next_phase_x : current.phase_x, current.phase_x};
@@ -560,8 +560,8 @@ module issue_unit #(
   end
 
   always_ff @(posedge clk_core) begin
-    origin_x_7 <= {origin_x_6 + {12'd0, step_x_6}, origin_x_6};
-    origin_y_7 <= {origin_y_6 + {12'd0, step_y_6}, origin_y_6};
+    origin_x_7 <= {origin_x_6 + {5'd0, step_x_6}, origin_x_6};
+    origin_y_7 <= {origin_y_6 + {4'd0, step_y_6}, origin_y_6};
     phase_x_7 <= phase_x_6;
     phase_y_7 <= phase_y_6;
     columns_7 <= columns_6;

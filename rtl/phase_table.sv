@@ -11,7 +11,7 @@ module phase_table #(
   input  logic [7:0]           write_data,
 
   input  logic [3:0]           phase_x,
-  input  logic [1:0]           column_base,
+  input  logic                 column_half,   // TAPS = 2: the row's upper half
   input  logic [3:0]           phase_y,
   input  logic [1:0]           row,
   output logic [TAPS-1:0][7:0] spatial_x,
@@ -44,8 +44,17 @@ module phase_table #(
 
   // LOOKUPS
 
+  // At TAPS = 2 a read covers columns 0 and 1 or, in the upper half, 2 and 3;
+  // at TAPS = 4 it covers all four, and the half is not read.
   for (genvar lane = 0; lane < TAPS; lane++) begin : g_lane
-    assign spatial_x[lane] = entries[{phase_x, column_base + 2'(lane)}];
+    logic [1:0] column;
+    if (TAPS == 2) begin : g_half
+      assign column = {column_half, 1'(lane)};
+    end
+    else begin : g_whole
+      assign column = 2'(lane);
+    end
+    assign spatial_x[lane] = entries[{phase_x, column}];
   end
 
   assign spatial_y = entries[{phase_y, row}];

@@ -61,11 +61,23 @@ module pixel_queue #(
   end
 
   // The top sends a pixel only on a pixel credit, so a full queue never
-  // receives one.
+  // receives one. The check starts at the first reset: before it the queue
+  // holds its power-on state, and the reset input, which comes from a top
+  // register without a reset, can read released at the first clock edge.
+`ifndef SYNTHESIS
+  logic reset_seen;
+  initial reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && !pop && count == 2'd3));
     end
   end
+`endif
 
 endmodule

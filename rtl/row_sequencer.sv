@@ -28,7 +28,7 @@ module row_sequencer #(
 
   // phase table lookups, stage 10
   output logic [3:0]      lookup_phase_x,
-  output logic [1:0]      lookup_column,
+  output logic            lookup_half,
   output logic [3:0]      lookup_phase_y,
   output logic [1:0]      lookup_row,
 
@@ -145,12 +145,23 @@ module row_sequencer #(
     end
   end
 
-  // never more than six credits
+  // never more than six credits, from the first reset on (see the pixel
+  // queue's check)
+`ifndef SYNTHESIS
+  logic reset_seen;
+  initial reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(result_credit && !take && credits == 3'd6));
     end
   end
+`endif
 
   // NEXT READ ADDRESS
 
@@ -224,7 +235,7 @@ module row_sequencer #(
   assign column_base = {half, 1'b0};
 
   assign lookup_phase_x = phase_x;
-  assign lookup_column = column_base;
+  assign lookup_half = half;
   assign lookup_phase_y = phase_y;
   assign lookup_row = row;
 

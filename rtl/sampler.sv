@@ -125,8 +125,8 @@ module sampler (
 
   // dispatch, stage 7
   logic [3:0]        pix_valid;
-  logic [3:0][12:0]  pix_origin_x;
-  logic [3:0][12:0]  pix_origin_y;
+  logic [3:0][5:0]   pix_origin_x;
+  logic [3:0][4:0]   pix_origin_y;
   logic [3:0][3:0]   pix_phase_x;
   logic [3:0][3:0]   pix_phase_y;
   logic [3:0][7:0]   pix_mask;
@@ -146,8 +146,8 @@ module sampler (
   // partition ports
   logic [3:0]        part_rst_n;
   logic [3:0]        part_pix_valid;
-  logic [3:0][12:0]  part_pix_origin_x;
-  logic [3:0][12:0]  part_pix_origin_y;
+  logic [3:0][5:0]   part_pix_origin_x;
+  logic [3:0][4:0]   part_pix_origin_y;
   logic [3:0][3:0]   part_pix_phase_x;
   logic [3:0][3:0]   part_pix_phase_y;
   logic [3:0][7:0]   part_pix_guide;

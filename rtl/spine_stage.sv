@@ -5,8 +5,8 @@ module spine_stage (
 
   // TOP SIDE, TO THE PARTITION
   input  logic         top_pix_valid,
-  input  logic [12:0]  top_pix_origin_x,
-  input  logic [12:0]  top_pix_origin_y,
+  input  logic [5:0]   top_pix_origin_x,
+  input  logic [4:0]   top_pix_origin_y,
   input  logic [3:0]   top_pix_phase_x,
   input  logic [3:0]   top_pix_phase_y,
   input  logic [7:0]   top_pix_guide,
@@ -28,8 +28,8 @@ module spine_stage (
   // PARTITION SIDE
   output logic         part_rst_n,
   output logic         pix_valid,
-  output logic [12:0]  pix_origin_x,
-  output logic [12:0]  pix_origin_y,
+  output logic [5:0]   pix_origin_x,
+  output logic [4:0]   pix_origin_y,
   output logic [3:0]   pix_phase_x,
   output logic [3:0]   pix_phase_y,
   output logic [7:0]   pix_guide,
