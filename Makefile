@@ -133,7 +133,8 @@ $(FILTER_PART_STAGES)/cts.done: $(call content,$(FILTER_PART_RESULTS)/3_place.od
 
 $(call content,$(FILTER_PART_RESULTS)/4_cts.odb): $(FILTER_PART_STAGES)/cts.done
 
-$(FILTER_PART_STAGES)/route.done: $(call content,$(FILTER_PART_RESULTS)/4_cts.odb flow/filter_part/route.mk $(FILTER_PART_COMMON))
+$(FILTER_PART_STAGES)/route.done: $(call content,$(FILTER_PART_RESULTS)/4_cts.odb flow/filter_part/route.mk \
+    flow/route/pre_global_route.tcl $(FILTER_PART_COMMON))
 	$(ORFS_FILTER_PART) do-route
 	@mkdir -p $(@D) && touch $@
 
@@ -141,7 +142,7 @@ $(call content,$(FILTER_PART_RESULTS)/5_route.odb): $(FILTER_PART_STAGES)/route.
 
 # The timing ECO on the routed database takes the place of the stock fill
 # step, whose output the final report reads.
-ECO_ARGS := ECO_SETUP_MARGIN=10
+ECO_ARGS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_HOLD_SETUP_GUARD=60 ECO_SLEW_LIMIT=210
 
 $(FILTER_PART_STAGES)/final.done: $(call content,$(FILTER_PART_RESULTS)/5_route.odb $(FILTER_PART_COMMON) \
     flow/eco/timing_eco.tcl flow/eco/apply_swaps.tcl)

@@ -41,8 +41,10 @@ $(call content,$(SAMPLER_RESULTS)/1_2_yosys.v $(SAMPLER_RESULTS)/1_synth.sdc): \
   $(SAMPLER_STAGES)/synth.done
 
 # Floorplan, pins, scan flops, macros, regions and power grid
+# The database keeps the partition's LEF from synthesis on, so a new LEF with
+# the same netlist redoes this stage too; else the top keeps the old pins.
 $(SAMPLER_STAGES)/floorplan.done: $(call content,$(SAMPLER_RESULTS)/1_2_yosys.v \
-    $(SAMPLER_RESULTS)/1_synth.sdc $(SAMPLER_COMMON) flow/sampler/floorplan.mk flow/sampler/floorplan_targets.json \
+    $(SAMPLER_RESULTS)/1_synth.sdc $(SAMPLER_PART_LEF) $(SAMPLER_COMMON) flow/sampler/floorplan.mk flow/sampler/floorplan_targets.json \
     flow/floorplan/outline.py flow/sampler/pin_order.txt flow/sampler/pins.tcl \
     flow/scan/scan_replace.tcl flow/sampler/macros.tcl flow/sampler/macro_halo.tcl \
     flow/sampler/pdn.tcl)
@@ -88,7 +90,8 @@ $(SAMPLER_STAGES)/cts.done: $(call content,$(SAMPLER_RESULTS)/3_place.odb $(SAMP
 
 $(call content,$(SAMPLER_RESULTS)/4_cts.odb): $(SAMPLER_STAGES)/cts.done
 
-$(SAMPLER_STAGES)/route.done: $(call content,$(SAMPLER_RESULTS)/4_cts.odb $(SAMPLER_COMMON) flow/sampler/route.mk)
+$(SAMPLER_STAGES)/route.done: $(call content,$(SAMPLER_RESULTS)/4_cts.odb $(SAMPLER_COMMON) flow/sampler/route.mk \
+    flow/route/pre_global_route.tcl)
 	$(ORFS_SAMPLER) do-route
 	@mkdir -p $(@D) && touch $@
 

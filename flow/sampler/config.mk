@@ -8,9 +8,10 @@ SAMPLER_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 export VERILOG_FILES = $(filter-out $(shell scripts/design_files.py designs/filter_part.json files), \
   $(shell scripts/design_files.py design.json files))
 export SDC_FILE = $(SAMPLER_DIR)/func.sdc
-# The flow leaves scan_en free, so that the shift paths between scan flops
-# get their hold repair with the functional ones. Sign-off's modes hold it.
-export SCAN_EN_FREE = 1
+# The flow leaves scan_en and scan_mode free, so that the shift paths between
+# scan flops get their hold repair with the functional ones and the scan_mode
+# net gets buffers. Sign-off's modes hold both.
+export TEST_PORTS_FREE = 1
 
 # PARTITION ABSTRACT
 # The partition's flow writes one Liberty view a corner and the LEF.

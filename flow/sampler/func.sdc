@@ -9,14 +9,15 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # TEST CONTROLS
-# No shift in this mode, so every flop takes its functional input. The flow
-# leaves scan_en free, so that the shift paths get their hold repair in the
-# same runs.
-if {![info exists ::env(SCAN_EN_FREE)]} {
+# No shift in this mode, so every flop takes its functional input, and test
+# mode is off, so the clock gates follow their enables and the resets pass.
+# The flow leaves both free: the shift paths then get their hold repair in
+# the same runs, and repair buffers the scan_mode net to its loads, which it
+# leaves alone on a constant net.
+if {![info exists ::env(TEST_PORTS_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
 }
-# Test mode is off, so the clock gates follow their enables and the resets pass.
-set_case_analysis 0 [get_ports scan_mode]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay -net_delay

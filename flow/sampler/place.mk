@@ -20,3 +20,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {70 70}
 # The wirelength improver after legalisation ignores regions and moved
 # spine registers out of theirs, so it is left off.
 export ENABLE_DPO = 0
+
+# SLEW MARGIN
+# As in the partition: repair after placement and after global routing aims
+# 20% under the slew limit, since extraction reads slews above the estimate.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10

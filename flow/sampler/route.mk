@@ -11,3 +11,7 @@ export PRE_FINAL_REPORT_TCL = $(SAMPLER_DIR)/final_layers.tcl
 # The partitions' own GDS goes into the merge, so the top's GDS is whole.
 PART_GDS ?= build/filter_part/results/asap7/filter_part/base/6_final.gds
 export ADDITIONAL_GDS = $(PART_GDS)
+
+# SLEW MARGIN AT GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(dir $(SAMPLER_DIR))route/pre_global_route.tcl
+export ROUTE_SLEW_MARGIN = 45
