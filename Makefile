@@ -142,7 +142,8 @@ $(call content,$(FILTER_PART_RESULTS)/5_route.odb): $(FILTER_PART_STAGES)/route.
 
 # The timing ECO on the routed database takes the place of the stock fill
 # step, whose output the final report reads.
-ECO_ARGS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_HOLD_SETUP_GUARD=60 ECO_SLEW_LIMIT=210
+ECO_ARGS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_HOLD_SETUP_GUARD=60 ECO_SLEW_LIMIT=210 \
+  ECO_CLOCK_SLEW_SLOW=68
 
 $(FILTER_PART_STAGES)/final.done: $(call content,$(FILTER_PART_RESULTS)/5_route.odb $(FILTER_PART_COMMON) \
     flow/eco/timing_eco.tcl flow/eco/apply_swaps.tcl)

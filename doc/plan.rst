@@ -1078,3 +1078,18 @@ Sign-off is completed by three scripts of the project. They simulate a
 scan shift through every chain, run a short four-state simulation in which
 no control output may be unknown after reset, and time the sampler flat
 across the hierarchy.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a999dce. That commit made the last changes that
+the first full runs called for: the partition's origin ports carry only
+the tap cache address bits (review finding R16), the phase table takes the
+row's half in place of a column index with a constant bit (R15), and the
+partition's assertions are checked from the first reset on (R20). From the
+freeze on, an RTL change needs a reason from a report, a review finding or
+a failing test, and CI runs the coverage check of ``signoff run`` with the
+bench and the mutants.
+
+The outlines at freeze follow from the synthesized cell area at the start
+utilization: ``filter_part`` has a 107.46 um die and a 105.3 um core.

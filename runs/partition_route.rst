@@ -2,7 +2,7 @@ Partition clock tree and routing
 ================================
 
 The partition was taken from placement through its clock tree, routing and
-finish three times. Timing below is the flow's own at SS and FF unless a
+finish several times. Timing below is the flow's own at SS and FF unless a
 line names ``signoff run``, whose figures are the sign-off ones.
 
 Hold margin (cts-1, cts-2)
@@ -157,3 +157,80 @@ The verdict was SIGNOFF FAIL with 27 checks passed, since the pending
 rows were written after the run started. Flat timing across both levels
 gave setup +14.7 ps at SS and hold -3.2 ps at FF on 26 endpoints of the
 top.
+
+Route-5
+-------
+
+Built again from synthesis on the RTL that narrows the origin ports and the
+column input (review findings R15 and R16). Synthesis gave 24,805 cells
+(SLVT 34.2%), so the outline came down to a 107.46 um die and a 105.3 um
+core. The router ended with no violation.
+
+The first finish, with a slew margin of 20% after placement and at global
+route, left 21 pins over the 227 ps limit in the final report, all on one
+104-pin branch of the ``rst_core_n`` tree (a BUFx6f from placement repair),
+worst 261.3 ps. The ECO's new slew step gave that driver its SLVT flavour,
+which brought it to 243.2 ps, and the wire itself was the rest. Global
+route now repairs with a margin of 45% (``ROUTE_SLEW_MARGIN``, a hook of its
+own), which put 474 buffers on 257 nets::
+
+    [INFO FLW-0750] slew margin at global route: 45%
+    [INFO RSZ-0034] Found 284 slew violations.
+    [INFO RSZ-0038] Inserted 474 buffers in 257 nets.
+
+After routing again and the ECO (no setup swap, no slew swap, 10 hold
+swaps), the final report had no pin over the slew limit, setup +19.6 ps and
+hold +5.0 ps.
+
+.. list-table:: ``signoff run`` of ``filter_part`` on route-5
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - pass, setup +16.6 ps at SS, hold +6.6 ps at FF
+   * - structure, electrical
+     - pass; only their pending rows were left, which were removed
+   * - ir
+     - fail, VSS 0.696% (4.87 mV) against 0.5%, on the rail at
+       y = 98.28 um east of x = 84 um
+   * - the other 22 checks
+     - pass, 24.65 mW on the ``workload`` run, 27,034 cells placed
+
+The rail at y = 98.28 um is the first above the east tap macro stack. The
+rows stop 1.08 um short of each macro, and the power grid cut the core
+straps at that halo and a little more: east of the last strap outside the
+stack (x = 84.18 um) the VSS straps began at y = 98.80 um, so that rail met
+no strap over 22 um and was fed from one end. The top's views of this run
+served ``top-route-4``.
+
+Route-6
+-------
+
+The grid is now built with macro halos 0.3 um tall, and the full halos
+come back for placement once the grid and the pins are in. The core straps
+then cross the rail at y = 98.28 um (vias at x = 88.5 to 105.78 um), and
+the power grid tool gave 32 new notes that it left out a via next to a
+macro edge and 16 that it removed one. The router ended with no violation;
+the ECO slowed 28 cells for hold and swapped nothing else; the final report
+read setup +11.4 ps, hold +5.0 ps and no slew miss.
+
+.. list-table:: ``signoff run`` of ``filter_part`` on route-6
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - pass, setup +9.8 ps at SS, hold +5.5 ps at FF
+   * - ir
+     - fail (pending), VSS 0.557% (3.90 mV) against 0.5%, on the rail at
+       y = 97.2 um between x = 84.18 um and the east stack's halo
+   * - the other 25 checks
+     - pass, 24.67 mW on the ``workload`` run, 27,010 cells placed,
+       3,584 um2 of cells, utilization 58.7%
+
+The new worst rail lies beside the east stack, where a clock leaf buffer
+and normalizer cells sit at the halo's edge, 4.3 um east of the last
+strap. A strap or rail vias along the halo edges would cure both rails; it
+needs both levels built again and has not been run.
+

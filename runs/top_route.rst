@@ -79,14 +79,14 @@ partitions' own runs), mutants and coverage among them, and failed six:
    * - lvs, macros
      - 958 open nets at the partition pins, 252 LEF differences in the
        implant obstructions
-     - not found; a rebuild against the ``route-4`` views
-       (``top-route-3``) gives the same, so the 64 nm move of the partition
-       pins between ``route-2`` and ``route-4`` is not the cause
+     - found later (``top-route-4``): the floorplan stage was not redone
+       for a new partition LEF, so the top kept the pins and obstructions
+       of an older partition run (review finding R19)
    * - gatesim
      - every gate-level run stops at the first clock edge
      - the pixel queue assertion in ``u_part0`` with registers started at
-       all ones; lowering the bench reset just after time zero did not
-       change it, and the cause is not found
+       all ones, before the partition had seen a reset (found later, review
+       finding R20)
    * - levels
      - the partition's run is not PASS
      - its structure and electrical misses
@@ -103,3 +103,27 @@ It routed with no violation, and the ECO found no path within its margin
 ``signoff run`` (lvs, macros, slack, electrical) gave the same 958 LVS
 opens and 252 LEF differences, hold -3.1 ps at 2 endpoints, and the
 ``scan_mode`` slew on 26 pins.
+
+The rebuild started at synthesis, whose netlist did not change, so the
+floorplan stage was skipped and the database kept the partition LEF that
+it had read at the first synthesis. That is the cause of both misses.
+
+Top-route-4
+-----------
+
+Built from synthesis on the frozen RTL against the views of ``route-5``,
+with the floorplan stage now tied to the partition LEF's content,
+``scan_mode`` left free in the flow, a slew margin of 45% at global route
+(1,600 buffers on 932 nets, where 10 minutes of repair went) and the ECO's
+hold and slew steps. The router ended with no violation. The ECO slowed 64
+cells for hold in three rounds (SDFHx1 and BUFx2 from LVT to RVT among
+them) and found two pins within 210 ps of slew whose drivers were already
+SLVT. The final report read setup +73.8 ps, hold +3.4 ps and no slew miss,
+with 42,092 cells of which 7,034 taps.
+
+A partial ``signoff run`` on this database and the ``route-5`` views
+(lvs, macros, slack, electrical, gatesim) passed all five but for their
+pending rows, which were removed: no open net, the partition LEF equal to
+the database's, every gate-level run passing, no hold miss and no slew
+miss. These were the misses of ``top-route-1``.
+

@@ -3,11 +3,13 @@ design = "design.json"
 
 [vars]
 part_views = "build/filter_part"
+part_gds = "build/filter_part/results/asap7/filter_part/base/6_final.gds"
+top_results = "build/sampler/results/asap7/sampler/base"
 
 [files]
-synth = "build/sampler/results/asap7/sampler/base/1_2_yosys.v"
-odb = "build/sampler/results/asap7/sampler/base/6_final.odb"
-gds = "build/sampler/results/asap7/sampler/base/6_final.gds"
+synth = "$top_results/1_2_yosys.v"
+odb = "$top_results/6_final.odb"
+gds = "$top_results/6_final.gds"
 
 # MACROS
 # The memories' views carry no power of their own, since sign-off adds each
@@ -15,7 +17,7 @@ gds = "build/sampler/results/asap7/sampler/base/6_final.gds"
 [[macro]]
 name = "filter_part"
 lef = "$part_views/filter_part.lef"
-gds = "build/filter_part/results/asap7/filter_part/base/6_final.gds"
+gds = "$part_gds"
 lib = { slow = "$part_views/filter_part_slow.lib", typical = "$part_views/filter_part_typical.lib", fast = "$part_views/filter_part_fast.lib" }
 
 [[macro]]

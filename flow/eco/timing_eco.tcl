@@ -1,4 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+# Every margin is read first, so a missing one stops the session at once.
+foreach name {ECO_SETUP_MARGIN ECO_SLEW_LIMIT ECO_CLOCK_SLEW_SLOW ECO_HOLD_MARGIN ECO_HOLD_SETUP_GUARD} {
+  if { ![info exists ::env($name)] } {
+    utl::error FLW 753 "$name is not set"
+  }
+}
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -124,6 +130,39 @@ for { set round 1 } { $round <= 3 } { incr round } {
   }
 }
 # The tighter limit stays in this session only, which writes no SDC.
+
+# CLOCK SLEW SWAP
+# Sign-off holds clock pins to 60 ps of slew at TT, which this session does
+# not load. A leaf that reads over ECO_CLOCK_SLEW_SLOW ps at SS gets an SLVT
+# driver: on top-route-4 a guide macro's leaf reached a far flop with
+# 72.4 ps at SS and 60.4 ps at TT, and the swap brought TT to 58.0 ps.
+# Only the registers' clock pins count here, as at sign-off: a partition's
+# clock pin hangs on the trunk, whose latency the top's tree balances.
+set clock_pins [all_registers -clock_pins]
+set clock_swaps 0
+foreach pin $clock_pins {
+  set slew [get_property $pin slew_max]
+  if { $slew == "" || $slew < $::env(ECO_CLOCK_SLEW_SLOW) } {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if { $driver == "" } {
+    continue
+  }
+  set inst [get_cells -of_objects $driver]
+  set master [get_property $inst ref_name]
+  if { [lsearch -exact $slew_drivers [db_name $inst]] >= 0
+       || ![regexp {^(BUF.*_ASAP7_75t_)(R|L)$} $master -> base flavour] } {
+    continue
+  }
+  replace_cell $inst [lindex [get_lib_cells */${base}SL] 0]
+  lappend swaps [list [db_name $inst] ${base}SL]
+  lappend slew_drivers [db_name $inst]
+  incr clock_swaps
+  utl::info FLW 751 "clock pin [get_full_name $pin] at [format %.1f $slew] ps: [db_name $inst] to ${base}SL"
+}
+utl::info FLW 752 "$clock_swaps clock drivers swapped"
 
 # HOLD SWAP
 # A hold miss of a few ps that extraction shows is mended the other way: a

@@ -5,6 +5,9 @@ set halo_x [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
 set halo_y [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] isBlock] } {
+    if { [$inst getHalo] != "NULL" } {
+      odb::dbBox_destroy [$inst getHalo]
+    }
     odb::dbBox_create $inst $halo_x $halo_y $halo_x $halo_y
   }
 }

@@ -19,6 +19,27 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
+# MACRO HALOS
+# The rows stop MACRO_ROWS_HALO_Y short of each macro, and pdngen cuts the
+# core straps at the macro's halo and a little more, so with the full halo
+# the first rail above a macro stack met no strap east of the last strap
+# outside the stack: that rail dropped 4.87 mV (0.70% against 0.5%, run
+# route-5). While the grid is built the halos are 0.3 um tall, which brings
+# the straps over that rail and still leaves nothing in the 0.24 um gaps
+# between stacked macros. flow/filter_part/pins.tcl puts the full halos
+# back for placement.
+set pdn_halo_y [ord::microns_to_dbu 0.3]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set halo [$inst getHalo]
+    if { $halo != "NULL" } {
+      odb::dbBox_destroy $halo
+    }
+    set halo_x [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
+    odb::dbBox_create $inst $halo_x $pdn_halo_y $halo_x $pdn_halo_y
+  }
+}
+
 # TAP CACHE MACROS
 # Each macro takes its supply on M4 stripes across its width. M5 straps over
 # the macro pick them up and meet the M6 straps above.

@@ -2,6 +2,11 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]
 
+# MACRO HALOS
+# The grid is built (flow/filter_part/pdn.tcl), so the macros take their
+# full halos back for placement.
+source [file join [file dirname [info script]] macro_halo.tcl]
+
 # PORT ORDER
 # Every port sits on the east edge, facing the spine. The groups run from
 # south to north in the order the data flows through the spine, bits from
