@@ -282,7 +282,8 @@ handoff: final-filter_part abstract-filter_part final-sampler abstract-sampler
 # project's own checks. The partition is signed off first, since the top
 # counts it with its own run.
 .PHONY: signoff
-signoff: handoff macro-power-views
+# The bump file follows the top's floorplan: a new outline moves the straps.
+signoff: handoff macro-power-views signoff/sampler_bumps.toml
 	SIGNOFF_JOBS=$(NUM_CORES) scripts/signoff.sh
 
 # CI

@@ -101,10 +101,13 @@ for stack in targets["stacks"]:
     gaps = [um(upper.yMin() - lower.yMax()) for lower, upper in zip(boxes, boxes[1:])]
     stacked = all(abs(gap - stack.get("gap_um", 0)) <= 0.05 for gap in gaps) and \
         all(upper.xMin() == lower.xMin() for lower, upper in zip(boxes, boxes[1:]))
+    # The height may differ from the target by the same snap in each gap.
     height = um(boxes[-1].yMax() - boxes[0].yMin())
-    report(f"{name} stack", stacked and abs(height - stack["height_um"]) < 1e-6,
-           f"{'one column' if stacked else 'not one column'} with {stack.get('gap_um', 0):g} um "
-           f"between macros, {height:g} um tall, target {stack['height_um']:g} um")
+    height_play = 0.05 * len(gaps) + 1e-6
+    report(f"{name} stack", stacked and abs(height - stack["height_um"]) <= height_play,
+           f"{'one column' if stacked else 'not one column'} with gaps of "
+           f"{' '.join(f'{gap:g}' for gap in gaps)} um (target {stack.get('gap_um', 0):g}), "
+           f"{height:g} um tall, target {stack['height_um']:g} um within {height_play:.2f}")
     edge_gap = {"west": boxes[0].xMin() - core.xMin(), "east": core.xMax() - boxes[0].xMax()}[stack["edge"]]
     site_width = block.getRows()[0].getSite().getWidth()
     report(f"{name} edge", 0 <= edge_gap < site_width,

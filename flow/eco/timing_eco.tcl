@@ -136,9 +136,15 @@ for { set round 1 } { $round <= 3 } { incr round } {
 # not load. A leaf that reads over ECO_CLOCK_SLEW_SLOW ps at SS gets an SLVT
 # driver: on top-route-4 a guide macro's leaf reached a far flop with
 # 72.4 ps at SS and 60.4 ps at TT, and the swap brought TT to 58.0 ps.
-# Only the registers' clock pins count here, as at sign-off: a partition's
-# clock pin hangs on the trunk, whose latency the top's tree balances.
-set clock_pins [all_registers -clock_pins]
+# Only the registers' clock pins count here, as at sign-off. A partition
+# is a register to the timer too, but its clock pin hangs on the trunk,
+# whose latency the top's tree balances, so the partitions are left out.
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if { ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] } {
+    lappend clock_pins $pin
+  }
+}
 set clock_swaps 0
 foreach pin $clock_pins {
   set slew [get_property $pin slew_max]
