@@ -7,7 +7,7 @@ recomputed its budgets. Findings R1 to R9 come from that review. R10 to R12
 come from a second reading of the specification that grew out of the plan.
 The specification carries every fix below.
 
-R15 to R20 come from the first runs through routing and sign-off. The bench
+R15 to R21 come from the first runs through routing and sign-off. The bench
 runs all pass on the RTL at ``TAPS`` = 2 (``signoff run`` of both levels at
 commit 1bc2922).
 
@@ -237,3 +237,18 @@ commit 1bc2922).
        that change alone passed.
      - ``signoff run`` of ``sampler`` (gatesim) on ``top-route-1`` (fail) and
        on the rebuilt top
+   * - R21
+     - The top's scan stitch found each chain's end by walking back from
+       the scan output through buffers. On one run global placement had
+       put a buffer on the provisional chain end, a functional flop, that
+       also drove functional logic; the walk reconnected that buffer's
+       input to the new chain end, so the fill FIFO's ready register read
+       a fill data register in place of a write pointer bit. The
+       equivalence check found the register, and every gate-level run
+       stalled with ``fill_ready`` low.
+     - high
+     - The walk stops at a net with more than one load, and only the port
+       side moves to the new chain end. The top is rebuilt from placement.
+     - ``signoff run`` of ``sampler`` on ``top-route-5`` (equiv, gatesim
+       fail) and on the rebuilt top
+

@@ -61,17 +61,27 @@ proc chain_head_net { net } {
   }
 }
 
+# The tail walks back from the scan output through the buffers that serve it
+# alone. A buffer that global placement put on a provisional chain end can
+# also drive functional loads, since the provisional end is a functional
+# flop: there the walk stops, and only the port side moves to the new end.
+# (Reconnecting such a buffer's input broke the fill FIFO's ready register in
+# one top run: top-route-5.)
 proc chain_tail_pin { bterm } {
   set sink $bterm
   set net [$bterm getNet]
   while { 1 } {
     set driver ""
+    set loads 0
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         set driver [$iterm getInst]
+      } else {
+        incr loads
       }
     }
-    if { $driver == "" || ![is_buffer $driver] } {
+    set loads [expr { $loads + [llength [$net getBTerms]] }]
+    if { $driver == "" || ![is_buffer $driver] || $loads > 1 } {
       return $sink
     }
     set sink [$driver findITerm A]
