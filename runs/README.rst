@@ -194,10 +194,51 @@ routing.
      - not run
      - not read
      - not read
+   * - route-5
+     - ``filter_part``, frozen RTL, slew margin 45% at global route
+     - finish, ECO (10 hold swaps), ``signoff run`` (IR fails)
+     - +19.6
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 27,034
+     - 3,586
+   * - route-6
+     - ``filter_part``, grid built with 0.3 um macro halos
+     - finish, ECO (28 hold swaps), ``signoff run`` OPEN
+     - +11.4
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 27,010
+     - 3,584
+   * - top-route-4
+     - ``sampler``, frozen RTL, ``route-5`` views, ``scan_mode`` free
+     - finish, ECO (64 hold swaps), ``signoff run``
+     - +73.8
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 35,058
+     - 5,070
+   * - top-route-5
+     - ``sampler``, ``route-6`` views
+     - finish, ECO (103 hold swaps), ``signoff run`` (equiv and
+       gate-level runs fail)
+     - +33.0
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 35,533
+     - 5,104
 
 The records of these runs are in ``first_synthesis.rst``,
 ``first_placement.rst``, ``partition_route.rst`` and ``top_route.rst``. The
 pictures ``filter_part_placed.png`` and ``sampler_placed.png`` are of
 ``place-2`` and ``place-top-2``, and ``filter_part_routed.png`` and
-``sampler_routed.png`` of ``route-4`` and ``top-route-1``. The figures of
+``sampler_routed.png`` of ``route-6`` and ``top-route-5``. The figures of
 each full ``signoff run`` are in ``signoff.csv``, which the command writes.

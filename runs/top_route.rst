@@ -127,3 +127,53 @@ pending rows, which were removed: no open net, the partition LEF equal to
 the database's, every gate-level run passing, no hold miss and no slew
 miss. These were the misses of ``top-route-1``.
 
+In every ECO session since the hold step was added, the worst setup slack
+reported after the hold swaps has read about -1 ns (-972.8 ps on
+``top-route-3``, -1,054 ps on the partition's ``route-5``) while the worst
+path of each group met; the same swap list applied in a fresh session read
++28.9 ps on ``top-route-3``, and the final report of each run, read in a
+session of its own, met setup. The session's own figure after the swaps is
+therefore not used.
+
+Top-route-5
+-----------
+
+Built from placement against the views of ``route-6`` (the partition LEF
+was unchanged, so synthesis and floorplan stood). Global route repair put
+1,643 buffers on 972 nets, the router ended with no violation, and the ECO
+slowed 103 cells for hold in four rounds. A first finish gave two clock
+trunk buffers SLVT flavours, since the partitions count as registers to
+the timer; the clock step now leaves them out and the finish was run
+again. Its final report read setup +33.0 ps, hold +3.3 ps and no slew miss.
+
+.. list-table:: ``signoff run`` of ``sampler`` on top-route-5
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack, electrical, clocks
+     - pass, setup +33.0 ps at SS, hold +3.1 ps at FF, clock slew 51.9 ps
+       at TT
+   * - drc, lvs, routing, macros, grid, crossings
+     - pass
+   * - bench, mutants, coverage
+     - pass, 28 of 30 and 20 of 20 mutants, lines 99.8%, branches 99.7%
+   * - equiv, rtl
+     - fail, ``u_fill_fifo.ready_q`` differs from the synthesized netlist
+       and the RTL
+   * - gatesim
+     - fail, every final-netlist run stalls with ``fill_ready`` low
+   * - power, ir
+     - cannot run, the workload stalls on the final netlist
+   * - levels
+     - open, the partition's run is OPEN
+
+The ready register's logic read a fill data register in place of bit 2 of
+the write pointer. The fault was there from global placement on: the
+floorplan's provisional chain 5 ended on ``u_fill_fifo/wr_ptr[2]``, timing
+driven placement put one buffer on that flop's output for both the scan
+port and the ready logic, and the stitch walked back through that buffer
+and reconnected its input to the chain's last flop (review finding R21).
+
+Flat timing on ``route-6`` with this run passed in both modes: setup
++22.7 ps at SS, hold +3.1 ps at FF.

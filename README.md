@@ -13,77 +13,87 @@ normalizes the sums through a reciprocal. The design targets ASAP7 at
 
 ![sampler after routing](runs/sampler_routed.png)
 
-`sampler` after routing and finish (run `top-route-1`): the four
-partitions in the corners of the upper part, the spine between them, the
-guide macros beside the south partitions, and every port on the south edge.
+`sampler` after routing and finish (run `top-route-5`): the four partitions in
+the corners of the upper part, the spine between them, the guide macros
+beside the south partitions, and every port on the south edge.
 
-**Status: not signed off.** Both levels have been taken from RTL to GDS
-and through the full `signoff run`. Neither gives SIGNOFF PASS yet. The
-misses are listed in `signoff/pending` and below.
+**Status: not signed off.** Both levels have been taken from the frozen
+RTL to GDS and through the full `signoff run`. `filter_part` ends SIGNOFF
+OPEN: every check passes but static IR drop on one VSS rail, which is
+pending. `sampler` on `top-route-5` ends SIGNOFF FAIL: a scan stitch fault cut the fill FIFO's ready register off its logic (review finding R21), so its equivalence and gate-level checks fail and power and IR cannot run; the stitch is mended and the top is being built again. The misses are listed in `signoff/pending` and below.
+
+RTL freeze: commit a999dce (see the specification, `doc/plan.rst`, section
+RTL freeze). From then on an RTL change needs a reason from a report, a
+review finding or a failing test.
 
 ## Targets and measured results
 
-Figures are from the runs named in `runs/README.rst`, at commit 1bc2922,
-unless a row names another source. Partition figures are from `route-4`.
-Top figures are from `top-route-1`, which was placed and routed against the
-partition views of `route-2`. SRAM timing rests on the kit's typical-only
-fakeram views and is an estimate.
+Partition figures are from run `route-6` and its `signoff run` (commit
+fce5ba7); top figures from `top-route-5` (commit c5db813). Runs are described in
+`runs/README.rst`. SRAM timing rests on the kit's typical-only fakeram
+views and is an estimate.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | hit latency, cycles (`TAPS` = 2) | at most 16 / `TAPS` + 22 = 30 | 29 | bench `workload` |
 | hit throughput, pixels per 1000 cycles | at least 250 x `TAPS` = 500 | 500 | bench `workload` |
-| bench runs passing | 12 of 12 | 12 of 12 | `signoff run` of both levels |
-| mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 | `signoff run --only mutants` on `sampler` |
-| line and branch coverage | 90% | passed | `signoff run` of both levels |
-| `filter_part` setup at SS, extracted | 0 ps | +14.7 ps | `signoff run`, `route-4` |
-| `filter_part` hold at FF, extracted | 0 ps | +3.9 ps | `signoff run`, `route-4` |
-| `sampler` setup at SS, extracted | 0 ps | passed | `signoff run`, `top-route-1` |
-| `sampler` hold at FF, extracted | 0 ps | -2.9 ps, 8 endpoints (pending) | `signoff run`, `top-route-1` |
-| flat timing across the hierarchy | 0 ps in every mode and corner | setup +14.7 ps at SS; hold +10.5 ps at SS, -3.2 ps at FF with 26 endpoints (pending) | `make flat-timing` |
-| slew | 227 ps | 239 ps at SS on 58 partition pins (pending); 2.97 ns on the top's `scan_mode` net (pending) | `signoff run` |
-| `filter_part` cells | about 26,000 | 25,764 synthesized, 28,355 routed | `route-4` |
-| `sampler` own cells | about 16,000 (limits: 32,000, bar 48,000) | 28,314 synthesized, 33,590 routed | `top-route-1` |
-| whole design | about 120,000 cells, 36 macros | 147,010 cells, 36 macros | `make check-targets` |
-| outlines (die, core) | square | 108 um and 105.84 um; 321.84 um and 319.68 um | `route-4`, `top-route-1` |
-| start utilization | 54% partition, 52% top | 54.23%, 52.06% | outline records |
-| SLVT share | at most 35% at each level | 26.5% partition, 19.7% top (routed); 35.2% partition at synthesis (pending) | `make check-targets` |
-| channels between partitions | at most 12 um | 4.32 um | `make check-targets` |
-| static IR drop | 0.5% partition, 2.0% top | passed at both levels | `signoff run` |
-| power on the `workload` run | none stated | 24.6 mW a partition | `signoff run`, `route-4` |
-| DRC, LVS | sign-off | partition passes both; top LVS fails on stale partition pins (pending) | `signoff run` |
-| scan shift through every chain | every chain | 4 of 4 partition chains (648 and 649 flops), 6 of 6 top chains (1,402 to 4,382 flops) | `make scan-sim-filter_part`, `make scan-sim-sampler` |
+| bench runs passing | 12 of 12 | 12 of 12 at both levels | `signoff run` |
+| mutants caught | bars of the locked limits | 26 of 30 (partition); 28 of 30 and 20 of 20 (top) | `signoff run` |
+| line and branch coverage | 90% | 99.4% and 99.1% (partition); 99.8% and 99.7% (top) | `signoff run` |
+| `filter_part` setup at SS, extracted | 0 ps | +9.8 ps | `signoff run`, `route-6` |
+| `filter_part` hold at FF, extracted | 0 ps | +5.5 ps | `signoff run`, `route-6` |
+| `sampler` setup at SS, extracted | 0 ps | +33.0 ps | `signoff run`, `top-route-5` |
+| `sampler` hold at FF, extracted | 0 ps | +3.1 ps | `signoff run`, `top-route-5` |
+| flat timing across the hierarchy | 0 ps in every mode and corner | setup +22.7 ps at SS, hold +3.1 ps at FF, in func and shift (`route-6` with `top-route-5`) | `make flat-timing` |
+| slew | 227 ps | no pin over at either level | `signoff run` |
+| clock slew at TT | 60 ps | 55.4 ps partition; 51.9 ps top | `signoff run` |
+| `filter_part` cells | about 26,000 | 24,805 synthesized, 27,010 placed and routed | `route-6` |
+| `sampler` own cells | about 16,000 (limits: 32,000, bar 48,000) | 27,953 synthesized, 35,533 placed and routed | `top-route-5` |
+| whole design | about 120,000 cells, 36 macros | 143,573 cells (4 x 27,010 and 35,533) and 36 macros | `make check-targets` |
+| outlines (die, core) | square | 107.46 um and 105.3 um; 320.22 um and 318.06 um | outline records at freeze |
+| start utilization | 54% partition, 52% top | 54.0%, 52.08% | outline records |
+| SLVT share | at most 35% at each level | 34.2% and 28.1% at synthesis; 26.2% partition, 18.3% top routed | `make check-targets` |
+| channels between partitions | at most 12 um | 4.476 um | `make check-targets` |
+| static IR drop | 0.5% partition, 2.0% top | 0.557% partition (pending); not measured on `top-route-5` (the workload stalls); 0.92% VDD and 1.13% VSS on `top-route-1` top | `signoff run` |
+| power on the `workload` run | none stated | 24.67 mW a partition; not measured on `top-route-5`; 125 mW for the whole design on `top-route-1` | `signoff run` |
+| DRC, LVS | sign-off | pass at the partition; pass at the top (0 router violations, DRC and LVS clean) | `signoff run` |
+| scan shift through every chain | every chain | 4 of 4 partition chains (648 and 649 flops); 6 of 6 top chains on `top-route-1` (1,402 to 4,382 flops), not run on `top-route-5` | `make scan-sim-filter_part`, `make scan-sim-sampler` |
 | withdrawn 256x128 shape | in no netlist | none | `make check-withdrawn`, `make check-targets` |
-
 
 ## Sign-off
 
-`signoff run signoff/filter_part.toml` on `route-4`: SIGNOFF FAIL with 27
-checks passed and 2 failed, structure (15 unread origin inputs) and
-electrical (58 pins over the slew limit). Both are listed in
-`signoff/pending`, so the next run ends OPEN.
+`signoff run signoff/filter_part.toml` on `route-6`: SIGNOFF OPEN with 26
+checks passed. The one open item is IR: 0.557% (3.90 mV) on VSS against
+the partition's 0.5%, on the rail at y = 97.2 um beside the east tap macro
+stack. On `route-5` the rail just above that stack dropped 0.696%, since
+the core straps stopped at the macro halo; the grid is now built with
+shorter halos, and a strap or rail vias along the halo edges would cure
+the rail that is left (`runs/partition_route.rst`).
 
-`signoff run signoff/sampler.toml` on `top-route-1`: SIGNOFF FAIL with 23
-checks passed, DRC, routing, IR, power (125 mW), mutants and coverage among
-them, and 6 failed: slack (hold -2.9 ps at 8 fill port registers),
-electrical (the unbuffered `scan_mode` net), gatesim (a pixel queue
-assertion at the first clock edge when the netlist's registers start at all
-ones, cause not found), LVS (958 nets open at the partition pins, cause not
-found), macros (the partition LEF's implant obstructions differ from the
-top database's copy) and levels (the partition is not PASS). A rebuild of
-the top against the `route-4` views (`top-route-3`) gave the same LVS and
-LEF results in a partial `signoff run`, hold -3.1 ps at 2 endpoints and
-the same `scan_mode` slew.
+`signoff run signoff/sampler.toml` on `top-route-5` (commit c5db813):
+SIGNOFF FAIL with 23 checks passed, among them slack (setup +33.0 ps at SS,
+hold +3.1 ps at FF), electrical, clocks, DRC, LVS, routing, macros,
+crossings, mutants (28 of 30) and coverage; `levels` is open, since the
+partition's run is OPEN. Five failed, all from one fault, now listed as
+pending: `equiv` and `rtl` find `u_fill_fifo.ready_q` unequal to the
+synthesized netlist and the RTL, every gate-level run of the final netlist
+stalls with `fill_ready` low, and `power` and `ir` cannot run, since the
+workload stalls too. The scan stitch had reconnected a buffer that global
+placement shared between the provisional end of chain 5 and the ready
+logic (review finding R21); the walk now stops at a shared net, and the
+top is being rebuilt from placement.
 
-The project's own checks: `make flat-timing` fails on 26 hold endpoints at
-FF (-3.2 ps), `make check-targets` fails only the partition's SLVT share at
-synthesis, and `make xsim`, `make scan-sim-filter_part` and
-`make scan-sim-sampler` pass.
+On `top-route-4` (the `route-5` views), with the stitch unchanged, the
+same check passed equivalence and every gate-level run, and also LVS, the
+LEF comparison, hold and slew, which had failed on `top-route-1` (review
+findings R19 and R20, `runs/top_route.rst`). Its clock slew at TT read
+60.4 ps at one flop against 60 ps, which the ECO's clock step now mends.
 
-RTL freeze is not declared. The sign-off runs call for two RTL changes
-(review findings R15 and R16): the partition's origin ports are to be
-narrowed to the bits it reads, and the constant column bit at `TAPS` = 2
-removed.
+The project's own checks: `make flat-timing` passes in both modes at SS
+and FF (setup +22.7 ps, hold +3.1 ps); `make check-targets` passes every
+target, 143,573 cells and 36 macros among them; `make xsim` and
+`make scan-sim-filter_part` (4 of 4 chains on `route-6`) pass. The top's
+scan shift simulation was not run on `top-route-5`.
 
 ## Layout of the repository
 
@@ -110,8 +120,9 @@ used. The flow builds a run-time copy of the ASAP7 platform under
 ## Use
 
 The test command is `bash .ci/run`, which runs `make ci`. In a fresh clone
-with an empty HOME, at commit 0af9e2c, it passed its 13 steps in about 15
-minutes on this machine:
+with an empty HOME, at commit c5db813, it passed its 13 steps in 907 s on
+this machine (the next commit changed the scan stitch, which the partition
+step uses, and was not run through CI alone):
 
 - the model's unit tests and a check that the cases are current,
 - `signoff run signoff/sampler.toml --only lock,design,bench,mutants,coverage`,
@@ -133,15 +144,25 @@ its inputs' content changes.
 ## Open items
 
 - The misses in `signoff/pending`, each with its figure and cause.
-- The top's hold at the fill port registers and the guide macros' inputs
-  misses by up to 2.9 ps after extraction. A hold margin of 20 ps at global
-  route took in nearly every scan input and was stopped (`runs/top_route.rst`).
-- The top's `scan_mode` net is not buffered, because `func.sdc` holds it
-  constant and repair leaves constant nets alone.
-- Two of the 30 mutants survive the bench, within the bar of 26 (review
-  finding R14).
-- The whole design has 147,010 cells against the estimate of about
-  120,000. The top's own logic is about twice its estimate (review finding
-  R13).
-- The top's LVS opens at the partition pins and the LEF comparison are not
-  understood yet.
+- The partition's IR drop on one VSS rail beside the east tap macro stack
+  (0.557% against 0.5%). The grid needs a strap or rail vias along the
+  macro halo edges, and both levels built again.
+- Four of the 30 mutants drawn on the partition survive the bench, within
+  the bar of 26 of 30 but each a weakness: the nearest-tap choice at
+  `rtl/row_sequencer.sv:77` (also the two lines that coverage misses), the
+  write address decode of range table entry 24 in lane 0, and two stuck
+  range table bits (entry 16 in lane 1, entry 13 in lane 0). The bench
+  needs runs that read every range entry in every lane with values that
+  differ in each bit, and a clamped nearest tap at phase 8 and above. A
+  fifth changed register was proved equivalent.
+- The tap macro stacks have gaps of 0.24, 0.288 and 0.24 um, since macro
+  placement snaps to a 48 nm grid, so two gaps are below the one row
+  (0.27 um) that review finding R17 asks for. The router left no marker
+  there on `route-6`.
+- The whole design has 143,573 cells (4 x 27,010 and 35,533) and 36 macros against the estimate of about 120,000.
+  The top's own logic is about twice its estimate (review finding R13).
+- The timing ECO's session reads a worst setup slack near -1 ns after its
+  hold swaps while every path group's worst path meets; the same swaps in
+  a fresh session read the true figure, and the final report is the one
+  that counts (`runs/top_route.rst`). Its setup and hold loops repeat one
+  pattern, which a shared procedure could serve.
