@@ -235,10 +235,20 @@ routing.
      - 0
      - 35,533
      - 5,104
+   * - top-route-6
+     - ``sampler``, scan stitch mended, ``route-6`` views
+     - finish, ECO (82 hold swaps), ``signoff run`` OPEN
+     - +23.0
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 35,529
+     - 5,103
 
 The records of these runs are in ``first_synthesis.rst``,
 ``first_placement.rst``, ``partition_route.rst`` and ``top_route.rst``. The
 pictures ``filter_part_placed.png`` and ``sampler_placed.png`` are of
 ``place-2`` and ``place-top-2``, and ``filter_part_routed.png`` and
-``sampler_routed.png`` of ``route-6`` and ``top-route-5``. The figures of
+``sampler_routed.png`` of ``route-6`` and ``top-route-6``. The figures of
 each full ``signoff run`` are in ``signoff.csv``, which the command writes.

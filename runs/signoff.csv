@@ -19,17 +19,18 @@ sampler,bench_cycles,9502
 sampler,bench_hit_latency_cycles,29
 sampler,bench_hit_pixels_per_kcycle,500
 sampler,bench_taps_per_cycle,2
-sampler,cell_area_um2,5103.55
+sampler,cell_area_um2,5102.59
 sampler,core_area_um2,101162
 sampler,die_area_um2,102541
 sampler,excepted_endpoints,2732
 sampler,exceptions,24
 sampler,hit_latency_margin,21
 sampler,hit_throughput_margin,0
-sampler,hold_slack_ns,0.003115
+sampler,hold_slack_ns,0.002753
 sampler,max_delays_ns,1
 sampler,period_ns,1
-sampler,setup_slack_ns,0.033035
+sampler,power_mw,125.076
+sampler,setup_slack_ns,0.022989
 sampler,synth_cells,27953
 sampler,timed_endpoints,26137
-sampler,wire_length_um,369847
+sampler,wire_length_um,369823

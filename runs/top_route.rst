@@ -177,3 +177,23 @@ and reconnected its input to the chain's last flop (review finding R21).
 
 Flat timing on ``route-6`` with this run passed in both modes: setup
 +22.7 ps at SS, hold +3.1 ps at FF.
+
+Top-route-6
+-----------
+
+Built again from the floorplan (its targets file had changed, and the
+outline came out the same) with the mended scan stitch. The buffer on the
+old provisional end of chain 5 now keeps its input on
+``u_fill_fifo/wr_ptr[2]``. Global route repair put 1,639 buffers on 969
+nets, the router ended with no violation, and the ECO slowed 82 cells for
+hold in three rounds and swapped nothing else. Final report: setup
++23.0 ps, hold +3.1 ps, no slew miss.
+
+``signoff run`` ended SIGNOFF OPEN with 28 checks passed and ``levels``
+open (the partition's run is OPEN): setup +23.0 ps at SS, hold +2.8 ps at
+FF, clock slew 51.8 ps at TT, DRC and LVS clean, equivalence and every
+gate-level run passing, 125.1 mW on the ``workload`` run with each
+partition at its own run's 24.67 mW, IR 1.33% on VSS and 0.94% on VDD at
+the bump sites, mutants 28 of 30 and 20 of 20. Flat timing with
+``route-6`` passed (setup +22.7 ps at SS, hold +2.8 ps at FF), and the
+scan shift simulation passed all six chains (1,402 to 4,269 flops).

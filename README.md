@@ -13,14 +13,14 @@ normalizes the sums through a reciprocal. The design targets ASAP7 at
 
 ![sampler after routing](runs/sampler_routed.png)
 
-`sampler` after routing and finish (run `top-route-5`): the four partitions in
+`sampler` after routing and finish (run `top-route-6`): the four partitions in
 the corners of the upper part, the spine between them, the guide macros
 beside the south partitions, and every port on the south edge.
 
 **Status: not signed off.** Both levels have been taken from the frozen
 RTL to GDS and through the full `signoff run`. `filter_part` ends SIGNOFF
 OPEN: every check passes but static IR drop on one VSS rail, which is
-pending. `sampler` on `top-route-5` ends SIGNOFF FAIL: a scan stitch fault cut the fill FIFO's ready register off its logic (review finding R21), so its equivalence and gate-level checks fail and power and IR cannot run; the stitch is mended and the top is being built again. The misses are listed in `signoff/pending` and below.
+pending. `sampler` on `top-route-6` ends SIGNOFF OPEN: every check of its own passes, and `levels` is open only because the partition's run is OPEN. The misses are listed in `signoff/pending` and below.
 
 RTL freeze: commit a999dce (see the specification, `doc/plan.rst`, section
 RTL freeze). From then on an RTL change needs a reason from a report, a
@@ -29,7 +29,7 @@ review finding or a failing test.
 ## Targets and measured results
 
 Partition figures are from run `route-6` and its `signoff run` (commit
-fce5ba7); top figures from `top-route-5` (commit c5db813). Runs are described in
+fce5ba7); top figures from `top-route-6` (commit 2bf591a). Runs are described in
 `runs/README.rst`. SRAM timing rests on the kit's typical-only fakeram
 views and is an estimate.
 
@@ -42,22 +42,22 @@ views and is an estimate.
 | line and branch coverage | 90% | 99.4% and 99.1% (partition); 99.8% and 99.7% (top) | `signoff run` |
 | `filter_part` setup at SS, extracted | 0 ps | +9.8 ps | `signoff run`, `route-6` |
 | `filter_part` hold at FF, extracted | 0 ps | +5.5 ps | `signoff run`, `route-6` |
-| `sampler` setup at SS, extracted | 0 ps | +33.0 ps | `signoff run`, `top-route-5` |
-| `sampler` hold at FF, extracted | 0 ps | +3.1 ps | `signoff run`, `top-route-5` |
-| flat timing across the hierarchy | 0 ps in every mode and corner | setup +22.7 ps at SS, hold +3.1 ps at FF, in func and shift (`route-6` with `top-route-5`) | `make flat-timing` |
+| `sampler` setup at SS, extracted | 0 ps | +23.0 ps | `signoff run`, `top-route-6` |
+| `sampler` hold at FF, extracted | 0 ps | +2.8 ps | `signoff run`, `top-route-6` |
+| flat timing across the hierarchy | 0 ps in every mode and corner | setup +22.7 ps at SS, hold +2.8 ps at FF, in func and shift (`route-6` with `top-route-6`) | `make flat-timing` |
 | slew | 227 ps | no pin over at either level | `signoff run` |
-| clock slew at TT | 60 ps | 55.4 ps partition; 51.9 ps top | `signoff run` |
+| clock slew at TT | 60 ps | 55.4 ps partition; 51.8 ps top | `signoff run` |
 | `filter_part` cells | about 26,000 | 24,805 synthesized, 27,010 placed and routed | `route-6` |
-| `sampler` own cells | about 16,000 (limits: 32,000, bar 48,000) | 27,953 synthesized, 35,533 placed and routed | `top-route-5` |
+| `sampler` own cells | about 16,000 (limits: 32,000, bar 48,000) | 27,953 synthesized, 35,529 placed and routed | `top-route-6` |
 | whole design | about 120,000 cells, 36 macros | 143,573 cells (4 x 27,010 and 35,533) and 36 macros | `make check-targets` |
 | outlines (die, core) | square | 107.46 um and 105.3 um; 320.22 um and 318.06 um | outline records at freeze |
 | start utilization | 54% partition, 52% top | 54.0%, 52.08% | outline records |
 | SLVT share | at most 35% at each level | 34.2% and 28.1% at synthesis; 26.2% partition, 18.3% top routed | `make check-targets` |
 | channels between partitions | at most 12 um | 4.476 um | `make check-targets` |
-| static IR drop | 0.5% partition, 2.0% top | 0.557% partition (pending); not measured on `top-route-5` (the workload stalls); 0.92% VDD and 1.13% VSS on `top-route-1` top | `signoff run` |
-| power on the `workload` run | none stated | 24.67 mW a partition; not measured on `top-route-5`; 125 mW for the whole design on `top-route-1` | `signoff run` |
+| static IR drop | 0.5% partition, 2.0% top | 0.557% partition (pending); 1.33% VSS, 0.94% VDD top | `signoff run` |
+| power on the `workload` run | none stated | 24.67 mW a partition; 125.1 mW for the whole design, the partitions at their own runs' figure | `signoff run` |
 | DRC, LVS | sign-off | pass at the partition; pass at the top (0 router violations, DRC and LVS clean) | `signoff run` |
-| scan shift through every chain | every chain | 4 of 4 partition chains (648 and 649 flops); 6 of 6 top chains on `top-route-1` (1,402 to 4,382 flops), not run on `top-route-5` | `make scan-sim-filter_part`, `make scan-sim-sampler` |
+| scan shift through every chain | every chain | 4 of 4 partition chains (648 and 649 flops); 6 of 6 top chains on `top-route-6` (1,402 to 4,269 flops) | `make scan-sim-filter_part`, `make scan-sim-sampler` |
 | withdrawn 256x128 shape | in no netlist | none | `make check-withdrawn`, `make check-targets` |
 
 ## Sign-off
@@ -70,30 +70,32 @@ the core straps stopped at the macro halo; the grid is now built with
 shorter halos, and a strap or rail vias along the halo edges would cure
 the rail that is left (`runs/partition_route.rst`).
 
-`signoff run signoff/sampler.toml` on `top-route-5` (commit c5db813):
-SIGNOFF FAIL with 23 checks passed, among them slack (setup +33.0 ps at SS,
-hold +3.1 ps at FF), electrical, clocks, DRC, LVS, routing, macros,
-crossings, mutants (28 of 30) and coverage; `levels` is open, since the
-partition's run is OPEN. Five failed, all from one fault, now listed as
-pending: `equiv` and `rtl` find `u_fill_fifo.ready_q` unequal to the
-synthesized netlist and the RTL, every gate-level run of the final netlist
-stalls with `fill_ready` low, and `power` and `ir` cannot run, since the
-workload stalls too. The scan stitch had reconnected a buffer that global
-placement shared between the provisional end of chain 5 and the ready
-logic (review finding R21); the walk now stops at a shared net, and the
-top is being rebuilt from placement.
+`signoff run signoff/sampler.toml` on `top-route-6` (commit 2bf591a):
+SIGNOFF OPEN with 28 checks passed: setup +23.0 ps at SS and hold +2.8 ps
+at FF in both modes, electrical, clocks (51.8 ps of clock slew at TT),
+DRC, LVS, routing, macros, equivalence to the synthesized netlist and to
+the RTL, every gate-level run, power (125.1 mW for the whole design on the
+`workload` run), IR (1.33% on VSS, 0.94% on VDD, at the bump sites),
+crossings, mutants (28 of 30 and 20 of 20) and coverage (99.8% of lines,
+99.7% of branches). The one open item is `levels`, since the partition's
+own run is OPEN.
 
-On `top-route-4` (the `route-5` views), with the stitch unchanged, the
-same check passed equivalence and every gate-level run, and also LVS, the
-LEF comparison, hold and slew, which had failed on `top-route-1` (review
-findings R19 and R20, `runs/top_route.rst`). Its clock slew at TT read
-60.4 ps at one flop against 60 ps, which the ECO's clock step now mends.
+The run before it, `top-route-5`, failed equivalence, the gate-level runs,
+power and IR on one fault: the scan stitch had reconnected a buffer that
+global placement shared between the provisional end of chain 5 and the
+fill FIFO's ready logic (review finding R21). On `top-route-4` the LVS
+opens, LEF differences, gate-level assertion, hold and slew misses of
+`top-route-1` were all gone (review findings R19 and R20), and one clock
+pin read 60.4 ps of slew at TT against 60 ps, which the ECO's clock step
+now mends (`runs/top_route.rst`).
 
 The project's own checks: `make flat-timing` passes in both modes at SS
-and FF (setup +22.7 ps, hold +3.1 ps); `make check-targets` passes every
-target, 143,573 cells and 36 macros among them; `make xsim` and
-`make scan-sim-filter_part` (4 of 4 chains on `route-6`) pass. The top's
-scan shift simulation was not run on `top-route-5`.
+and FF (setup +22.7 ps, hold +2.8 ps, on `route-6` with `top-route-6`);
+`make check-targets` passes every target, 143,573 cells and 36 macros
+among them (on `route-6` with `top-route-5`, whose outline and cell count
+`top-route-6` shares within 4 cells); `make xsim`,
+`make scan-sim-filter_part` (4 of 4 chains on `route-6`) and
+`make scan-sim-sampler` (6 of 6 chains on `top-route-6`) pass.
 
 ## Layout of the repository
 
