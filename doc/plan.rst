@@ -1049,7 +1049,8 @@ order with the model's.
      - misses and fills in traffic, replacements, tap writes in both depth
        halves
    * - ``config``
-     - descriptor and table packets in traffic, clamps
+     - descriptor and table packets in traffic, clamps, every range table
+       bit in every tap column
    * - ``backpressure``
      - random ``res_ready`` with fills and non-quad requests
    * - ``borders``
