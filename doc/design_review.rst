@@ -197,8 +197,11 @@ commit 1bc2922).
        pin of the upper macro too close to the obstruction of the macro
        below, six router markers that no iteration removed.
      - medium
-     - One row separates stacked macros.
-     - runs ``route-1`` (6 markers) and ``route-2`` (none)
+     - At least one row separates stacked macros. Macro placement snaps to
+       the M4 pitch (48 nm), which brought two gaps of one row down to
+       0.24 um, so the gap is rounded up to 0.288 um, and the floorplan
+       check fails a gap below one row (seen failing on ``route-6``).
+     - runs ``route-1`` (6 markers), ``route-2`` (none) and ``route-7``
    * - R18
      - The global route estimate read setup up to 75 ps better than
        extraction on the partition's range lookups (``route-2``: +6 ps

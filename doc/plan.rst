@@ -758,6 +758,8 @@ The partition routes signals up to M6. Its grid has:
 
 * M1 and M2 rails along the cell rows,
 * M5 straps over the cells and over the macros' M4 supply pins,
+* an extra M5 pair just inside any row end that lies more than a quarter
+  pitch from the regular straps, which is the case beside the east stack,
 * M6 straps, which are the partition's supply pins.
 
 The top routes signals up to M7, and its power runs on M8 and M9. The M8

@@ -97,9 +97,11 @@ for stack in targets["stacks"]:
            f"pins face {' '.join(sides)}, target {stack['pins_face']}")
     boxes = [inst.getBBox() for inst in members]
     # Macro placement snaps each macro to the track grid, so a gap may be a
-    # few tens of nm off the row height that the targets give.
+    # few tens of nm off the target. A gap must still hold one row.
     gaps = [um(upper.yMin() - lower.yMax()) for lower, upper in zip(boxes, boxes[1:])]
-    stacked = all(abs(gap - stack.get("gap_um", 0)) <= 0.05 for gap in gaps) and \
+    row_height = um(block.getRows()[0].getSite().getHeight()) if stack.get("gap_um", 0) else 0
+    stacked = all(abs(gap - stack.get("gap_um", 0)) <= 0.05 and gap >= row_height - 1e-6
+                  for gap in gaps) and \
         all(upper.xMin() == lower.xMin() for lower, upper in zip(boxes, boxes[1:]))
     # The height may differ from the target by the same snap in each gap.
     height = um(boxes[-1].yMax() - boxes[0].yMin())

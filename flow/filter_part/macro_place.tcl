@@ -25,10 +25,12 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set master [[lindex [dict get $stacks 0] 0 1] getMaster]
 set macro_width [$master getWidth]
 set macro_height [$master getHeight]
-# One row separates stacked macros. Abutted, the M4 wire into the bottom
-# read pin of the upper macro broke the spacing to the lower macro's
-# obstruction.
-set gap $row_height
+# At least one row separates stacked macros. Abutted, the M4 wire into the
+# bottom read pin of the upper macro broke the spacing to the lower macro's
+# obstruction. place_macro snaps to the M4 pitch, which took a gap of one
+# row down to 0.24 um, so the gap is rounded up to that pitch.
+set pin_pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
+set gap [expr { ($row_height + $pin_pitch - 1) / $pin_pitch * $pin_pitch }]
 set stack_height [expr { 4 * $macro_height + 3 * $gap }]
 
 set bottom [expr { [$core yMin] + ([$core dy] - $stack_height) / 2 / $row_height * $row_height }]
