@@ -245,10 +245,21 @@ routing.
      - 0
      - 35,529
      - 5,103
+   * - route-7
+     - ``filter_part``, edge strap pair beside the east stack, stack gaps
+       of 0.288 um
+     - finish, ECO (11 hold swaps), ``signoff run`` PASS
+     - +12.3
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 26,891
+     - 3,573
 
 The records of these runs are in ``first_synthesis.rst``,
 ``first_placement.rst``, ``partition_route.rst`` and ``top_route.rst``. The
 pictures ``filter_part_placed.png`` and ``sampler_placed.png`` are of
 ``place-2`` and ``place-top-2``, and ``filter_part_routed.png`` and
-``sampler_routed.png`` of ``route-6`` and ``top-route-6``. The figures of
+``sampler_routed.png`` of ``route-7`` and ``top-route-6``. The figures of
 each full ``signoff run`` are in ``signoff.csv``, which the command writes.

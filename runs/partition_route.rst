@@ -234,3 +234,68 @@ and normalizer cells sit at the halo's edge, 4.3 um east of the last
 strap. A strap or rail vias along the halo edges would cure both rails; it
 needs both levels built again and has not been run.
 
+
+Route-7
+-------
+
+The regular M5 straps sit on a 4.32 um pitch, and the one that fell on the
+east stack's halo was dropped, so the rows between x = 84.3 um and the halo
+at 88.56 um were fed from their west end only. The grid now adds an M5
+pair just inside any row end that lies more than a quarter pitch from the
+regular straps. Only the east stack needs one (VSS at 88.05 um, VDD at
+88.24 um, 4.07 um from the last regular pair); the west rows begin 0.5 um
+from a strap and get none. The pair has vias down to the rails and up to
+the M6 straps::
+
+    [INFO FLW-0741] edge strap pair at 88.108 um, 4.07 um from the core straps
+
+Macro placement snaps to the M4 pitch of 48 nm, which had taken two stack
+gaps of one row (0.27 um) down to 0.24 um. The gap is now rounded up to
+0.288 um, and the floorplan check fails a gap below one row; on the
+placement of route-6 it reported::
+
+    FAIL even word column stack: not one column with gaps of 0.24 0.288 0.24 um (target 0.272), ...
+
+Global routing ended without overflow and the router without violations.
+The ECO slowed 11 cells for hold and swapped one clock leaf driver; the
+final report read setup +12.3 ps and hold +5.0 ps.
+
+.. list-table:: IR drop of ``filter_part``, ``signoff run``
+   :header-rows: 1
+
+   * - rail
+     - route-6
+     - route-7
+   * - VSS
+     - 0.557% (3.90 mV), beside the east stack
+     - 0.238% (1.67 mV), at a clock leaf buffer near x = 28.5 um
+   * - VDD
+     - 0.482% (3.37 mV), at the same place
+     - 0.215% (1.50 mV), at the same buffer
+
+.. list-table:: ``signoff run`` of ``filter_part`` on route-7 (commit 2d6d4c4)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - verdict
+     - SIGNOFF PASS, 27 checks passed, the rest not applicable
+   * - slack
+     - setup +10.2 ps at SS (``rst_core_n`` to
+       ``u_normalizer/nearest_21[13]``), hold +5.2 ps at FF
+       (``tap_wdata[159]`` to ``tap_wdata_q[159]``)
+   * - power
+     - 24.56 mW on the ``workload`` run
+   * - size
+     - 26,891 cells placed, 3,573 um2 of cells, utilization 58.6%
+   * - mutants
+     - 29 of 30 and 8 of 8 control mutants caught (the extended ``config``
+       run catches the three range table mutants); the survivor is the
+       nearest-tap choice at ``rtl/row_sequencer.sv:77``, which no request
+       at the sampler's ports reaches
+   * - coverage
+     - lines 99.4%, branches 99.1%
+
+The first run on this database failed only its ``ir`` check, because the
+pending row for the old rail had nothing left to excuse. The row was
+removed and the run repeated.

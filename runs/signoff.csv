@@ -3,18 +3,18 @@ filter_part,bench_cycles,9502
 filter_part,bench_hit_latency_cycles,29
 filter_part,bench_hit_pixels_per_kcycle,500
 filter_part,bench_taps_per_cycle,2
-filter_part,cell_area_um2,3584.38
+filter_part,cell_area_um2,3572.83
 filter_part,core_area_um2,11088.1
 filter_part,die_area_um2,11547.7
 filter_part,excepted_endpoints,0
 filter_part,exceptions,2
-filter_part,hold_slack_ns,0.005494
+filter_part,hold_slack_ns,0.005211
 filter_part,period_ns,1
-filter_part,power_mw,24.669
-filter_part,setup_slack_ns,0.009798
+filter_part,power_mw,24.5625
+filter_part,setup_slack_ns,0.01022
 filter_part,synth_cells,24805
 filter_part,timed_endpoints,14584
-filter_part,wire_length_um,141388
+filter_part,wire_length_um,141315
 sampler,bench_cycles,9502
 sampler,bench_hit_latency_cycles,29
 sampler,bench_hit_pixels_per_kcycle,500

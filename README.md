@@ -146,21 +146,13 @@ its inputs' content changes.
 ## Open items
 
 - The misses in `signoff/pending`, each with its figure and cause.
-- The partition's IR drop on one VSS rail beside the east tap macro stack
-  (0.557% against 0.5%). The grid needs a strap or rail vias along the
-  macro halo edges, and both levels built again.
-- Four of the 30 mutants drawn on the partition survive the bench, within
-  the bar of 26 of 30 but each a weakness: the nearest-tap choice at
-  `rtl/row_sequencer.sv:77` (also the two lines that coverage misses), the
-  write address decode of range table entry 24 in lane 0, and two stuck
-  range table bits (entry 16 in lane 1, entry 13 in lane 0). The bench
-  needs runs that read every range entry in every lane with values that
-  differ in each bit, and a clamped nearest tap at phase 8 and above. A
-  fifth changed register was proved equivalent.
-- The tap macro stacks have gaps of 0.24, 0.288 and 0.24 um, since macro
-  placement snaps to a 48 nm grid, so two gaps are below the one row
-  (0.27 um) that review finding R17 asks for. The router left no marker
-  there on `route-6`.
+- One of the 30 mutants drawn on the partition survives the bench: the
+  nearest-tap choice at `rtl/row_sequencer.sv:77` (also the two lines that
+  coverage misses). That branch is taken only for a tap mask that no
+  request at the sampler's ports makes (notes "Testbench cases", section
+  "Footprints that no request makes"), so only a bench on the partition's
+  own ports could test it, and none is written. One more drawn mutant
+  changes a register in a way that was proved equivalent.
 - The whole design has 143,573 cells (4 x 27,010 and 35,533) and 36 macros against the estimate of about 120,000.
   The top's own logic is about twice its estimate (review finding R13).
 - The timing ECO's session reads a worst setup slack near -1 ns after its
