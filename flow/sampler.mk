@@ -83,7 +83,7 @@ final-sampler: $(SAMPLER_STAGES)/final.done $(SAMPLER_WORK)/sampler_final.png
 
 $(SAMPLER_STAGES)/cts.done: $(call content,$(SAMPLER_RESULTS)/3_place.odb $(SAMPLER_RESULTS)/3_place.sdc \
     $(SAMPLER_COMMON) flow/sampler/cts.mk flow/sampler/cts_prepare.tcl flow/clock/cts_prepare.tcl \
-    flow/clock/cts_finish.tcl \
+    flow/clock/cts_finish.tcl flow/sampler/cts_finish.tcl \
     $(SAMPLER_PART_LIBS))
 	$(ORFS_SAMPLER) do-cts
 	@mkdir -p $(@D) && touch $@

@@ -256,10 +256,21 @@ routing.
      - 0
      - 26,891
      - 3,573
+   * - top-route-7
+     - ``sampler``, ``route-7`` views
+     - finish, ECO (89 hold swaps), ``signoff run`` PASS; flat timing
+       misses hold by 8.7 ps at FF
+     - +32.6
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 35,326
+     - 5,108
 
 The records of these runs are in ``first_synthesis.rst``,
 ``first_placement.rst``, ``partition_route.rst`` and ``top_route.rst``. The
 pictures ``filter_part_placed.png`` and ``sampler_placed.png`` are of
 ``place-2`` and ``place-top-2``, and ``filter_part_routed.png`` and
-``sampler_routed.png`` of ``route-7`` and ``top-route-6``. The figures of
+``sampler_routed.png`` of ``route-7`` and ``top-route-7``. The figures of
 each full ``signoff run`` are in ``signoff.csv``, which the command writes.

@@ -197,3 +197,52 @@ partition at its own run's 24.67 mW, IR 1.33% on VSS and 0.94% on VDD at
 the bump sites, mutants 28 of 30 and 20 of 20. Flat timing with
 ``route-6`` passed (setup +22.7 ps at SS, hold +2.8 ps at FF), and the
 scan shift simulation passed all six chains (1,402 to 4,269 flops).
+
+Top-route-7
+-----------
+
+Built again from synthesis with the views of ``route-7``, whose LEF had
+changed. The ECO slowed 89 cells for hold and swapped one clock leaf
+driver; the final report read setup +32.6 ps and hold +3.8 ps.
+``signoff run`` ended SIGNOFF PASS with 29 checks passed (commit
+dd17ec3): setup +32.6 ps at SS, hold +3.4 ps at FF, clock slew 53.2 ps at
+TT, 124.6 mW, IR 1.32% on VSS and 0.94% on VDD, 35,326 cells and
+5,108 um2 of cells, mutants 28 of 30 and 20 of 20, and ``levels`` reading
+the partition's PASS.
+
+Flat timing failed at FF in both modes, on 52 paths from the top into the
+partitions::
+
+    FAIL func fast: ... hold WNS -8.7 ps, TNS -230.9 ps, 52 failing
+      top to partition         setup   +582.5  hold     -8.7  endpoints 3454
+
+The worst runs from ``u_spine3/pix_mask[3]`` to ``u_part3/pixel_9[30]``,
+which the top's own analysis with the partition's view had at +23.8 ps, a
+difference of 32.5 ps. One top buffer, between the two partitions of a
+row, drives both clock pins over 43.9 fF, and the top's analysis reads a
+133 ps edge at each pin at FF. The views are scalar, taken with a sharp
+edge at the pin, so that edge changes nothing in the top's analysis,
+while in flat timing the partition's own root buffer sees it:
+
+.. list-table:: Clock of ``u_part3`` at FF, top-route-7
+   :header-rows: 1
+
+   * - point
+     - top with views
+     - flat
+   * - top buffer ``clkbuf_1_0__f_clk_core``, output
+     - 98.4 ps
+     - 98.4 ps
+   * - partition pin
+     - 142.1 ps, 133 ps edge
+     - inside the net
+   * - partition root buffer ``clkbuf_regs_0_clk_core``, output
+     - in the view's arcs
+     - 175.1 ps
+   * - capture flop ``pixel_9[30]``
+     - in the view's 81.8 ps hold arc
+     - 273.7 ps
+
+The fix gives each partition clock pin a buffer of its own, 1 um outside
+the partition's edge, after the tree is built and before repair, so that
+the edge at the pin matches the views.

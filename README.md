@@ -13,14 +13,19 @@ normalizes the sums through a reciprocal. The design targets ASAP7 at
 
 ![sampler after routing](runs/sampler_routed.png)
 
-`sampler` after routing and finish (run `top-route-6`): the four partitions in
+`sampler` after routing and finish (run `top-route-7`): the four partitions in
 the corners of the upper part, the spine between them, the guide macros
 beside the south partitions, and every port on the south edge.
 
-**Status: not signed off.** Both levels have been taken from the frozen
-RTL to GDS and through the full `signoff run`. `filter_part` ends SIGNOFF
-OPEN: every check passes but static IR drop on one VSS rail, which is
-pending. `sampler` on `top-route-6` ends SIGNOFF OPEN: every check of its own passes, and `levels` is open only because the partition's run is OPEN. The misses are listed in `signoff/pending` and below.
+**Status: both levels SIGNOFF PASS; flat timing open.** `filter_part` on
+`route-7` (commit 2d6d4c4) and `sampler` on `top-route-7` (commit dd17ec3)
+end SIGNOFF PASS in the full `signoff run`, and `signoff/pending` is empty.
+The project's own flat timing across the hierarchy fails hold at FF by
+8.7 ps on 52 paths from the top into the partitions (below). A fix to the
+top's clock tree (a buffer at each partition clock pin,
+`flow/sampler/cts_finish.tcl`) is committed but its run, `top-route-8`,
+had not finished when these results were recorded, so `make` now builds a
+top that has not been signed off.
 
 RTL freeze: commit a999dce (see the specification, `doc/plan.rst`, section
 RTL freeze). From then on an RTL change needs a reason from a report, a
@@ -28,8 +33,8 @@ review finding or a failing test.
 
 ## Targets and measured results
 
-Partition figures are from run `route-6` and its `signoff run` (commit
-fce5ba7); top figures from `top-route-6` (commit 2bf591a). Runs are described in
+Partition figures are from run `route-7` and its `signoff run` (commit
+2d6d4c4); top figures from `top-route-7` (commit dd17ec3). Runs are described in
 `runs/README.rst`. SRAM timing rests on the kit's typical-only fakeram
 views and is an estimate.
 
@@ -38,64 +43,58 @@ views and is an estimate.
 | hit latency, cycles (`TAPS` = 2) | at most 16 / `TAPS` + 22 = 30 | 29 | bench `workload` |
 | hit throughput, pixels per 1000 cycles | at least 250 x `TAPS` = 500 | 500 | bench `workload` |
 | bench runs passing | 12 of 12 | 12 of 12 at both levels | `signoff run` |
-| mutants caught | bars of the locked limits | 26 of 30 (partition); 28 of 30 and 20 of 20 (top) | `signoff run` |
+| mutants caught | bars of the locked limits | 29 of 30 and 8 of 8 (partition); 28 of 30 and 20 of 20 (top) | `signoff run` |
 | line and branch coverage | 90% | 99.4% and 99.1% (partition); 99.8% and 99.7% (top) | `signoff run` |
-| `filter_part` setup at SS, extracted | 0 ps | +9.8 ps | `signoff run`, `route-6` |
-| `filter_part` hold at FF, extracted | 0 ps | +5.5 ps | `signoff run`, `route-6` |
-| `sampler` setup at SS, extracted | 0 ps | +23.0 ps | `signoff run`, `top-route-6` |
-| `sampler` hold at FF, extracted | 0 ps | +2.8 ps | `signoff run`, `top-route-6` |
-| flat timing across the hierarchy | 0 ps in every mode and corner | setup +22.7 ps at SS, hold +2.8 ps at FF, in func and shift (`route-6` with `top-route-6`) | `make flat-timing` |
+| `filter_part` setup at SS, extracted | 0 ps | +10.2 ps | `signoff run`, `route-7` |
+| `filter_part` hold at FF, extracted | 0 ps | +5.2 ps | `signoff run`, `route-7` |
+| `sampler` setup at SS, extracted | 0 ps | +32.6 ps | `signoff run`, `top-route-7` |
+| `sampler` hold at FF, extracted | 0 ps | +3.4 ps | `signoff run`, `top-route-7` |
+| flat timing across the hierarchy | 0 ps in every mode and corner | fail: setup +22.3 ps at SS, hold -8.7 ps at FF on 52 top-to-partition paths, in func and shift (`route-7` with `top-route-7`) | `make flat-timing` |
 | slew | 227 ps | no pin over at either level | `signoff run` |
-| clock slew at TT | 60 ps | 55.4 ps partition; 51.8 ps top | `signoff run` |
-| `filter_part` cells | about 26,000 | 24,805 synthesized, 27,010 placed and routed | `route-6` |
-| `sampler` own cells | about 16,000 (limits: 32,000, bar 48,000) | 27,953 synthesized, 35,529 placed and routed | `top-route-6` |
-| whole design | about 120,000 cells, 36 macros | 143,573 cells (4 x 27,010 and 35,533) and 36 macros | `make check-targets` |
+| clock slew at TT | 60 ps | partition pass; 53.2 ps top | `signoff run` |
+| `filter_part` cells | about 26,000 | 24,805 synthesized, 26,891 placed and routed | `route-7` |
+| `sampler` own cells | about 16,000 (limits: 32,000, bar 48,000) | 27,953 synthesized, 35,326 placed and routed | `top-route-7` |
+| whole design | about 120,000 cells, 36 macros | 142,890 cells (4 x 26,891 and 35,326) and 36 macros | `make check-targets` |
 | outlines (die, core) | square | 107.46 um and 105.3 um; 320.22 um and 318.06 um | outline records at freeze |
 | start utilization | 54% partition, 52% top | 54.0%, 52.08% | outline records |
-| SLVT share | at most 35% at each level | 34.2% and 28.1% at synthesis; 26.2% partition, 18.3% top routed | `make check-targets` |
+| SLVT share | at most 35% at each level | 34.2% and 28.1% at synthesis; 26.4% partition, 18.4% top routed | `make check-targets` |
 | channels between partitions | at most 12 um | 4.476 um | `make check-targets` |
-| static IR drop | 0.5% partition, 2.0% top | 0.557% partition (pending); 1.33% VSS, 0.94% VDD top | `signoff run` |
-| power on the `workload` run | none stated | 24.67 mW a partition; 125.1 mW for the whole design, the partitions at their own runs' figure | `signoff run` |
+| static IR drop | 0.5% partition, 2.0% top | 0.238% VSS, 0.215% VDD partition; 1.32% VSS, 0.94% VDD top | `signoff run` |
+| power on the `workload` run | none stated | 24.56 mW a partition; 124.6 mW for the whole design, the partitions at their own runs' figure | `signoff run` |
 | DRC, LVS | sign-off | pass at the partition; pass at the top (0 router violations, DRC and LVS clean) | `signoff run` |
-| scan shift through every chain | every chain | 4 of 4 partition chains (648 and 649 flops); 6 of 6 top chains on `top-route-6` (1,402 to 4,269 flops) | `make scan-sim-filter_part`, `make scan-sim-sampler` |
+| scan shift through every chain | every chain | 4 of 4 partition chains on `route-7` (648 and 649 flops); 6 of 6 top chains on `top-route-7` (1,402 to 4,269 flops) | `make scan-sim-filter_part`, `make scan-sim-sampler` |
 | withdrawn 256x128 shape | in no netlist | none | `make check-withdrawn`, `make check-targets` |
 
 ## Sign-off
 
-`signoff run signoff/filter_part.toml` on `route-6`: SIGNOFF OPEN with 26
-checks passed. The one open item is IR: 0.557% (3.90 mV) on VSS against
-the partition's 0.5%, on the rail at y = 97.2 um beside the east tap macro
-stack. On `route-5` the rail just above that stack dropped 0.696%, since
-the core straps stopped at the macro halo; the grid is now built with
-shorter halos, and a strap or rail vias along the halo edges would cure
-the rail that is left (`runs/partition_route.rst`).
+`signoff run signoff/filter_part.toml` on `route-7` (commit 2d6d4c4):
+SIGNOFF PASS with 27 checks passed. IR is 0.238% (1.67 mV) on VSS and
+0.215% on VDD, since the grid now feeds the rows beside the east tap
+macro stack from both ends (`route-6` dropped 0.557% there). Setup +10.2 ps
+at SS, hold +5.2 ps at FF, 24.56 mW, DRC and LVS clean, mutants 29 of 30,
+coverage 99.4% of lines and 99.1% of branches (`runs/partition_route.rst`).
 
-`signoff run signoff/sampler.toml` on `top-route-6` (commit 2bf591a):
-SIGNOFF OPEN with 28 checks passed: setup +23.0 ps at SS and hold +2.8 ps
-at FF in both modes, electrical, clocks (51.8 ps of clock slew at TT),
-DRC, LVS, routing, macros, equivalence to the synthesized netlist and to
-the RTL, every gate-level run, power (125.1 mW for the whole design on the
-`workload` run), IR (1.33% on VSS, 0.94% on VDD, at the bump sites),
-crossings, mutants (28 of 30 and 20 of 20) and coverage (99.8% of lines,
-99.7% of branches). The one open item is `levels`, since the partition's
-own run is OPEN.
+`signoff run signoff/sampler.toml` on `top-route-7` (commit dd17ec3):
+SIGNOFF PASS with 29 checks passed: setup +32.6 ps at SS and hold +3.4 ps
+at FF in both modes, clocks (53.2 ps of clock slew at TT), DRC, LVS,
+equivalence, every gate-level run, power (124.6 mW on the `workload` run),
+IR (1.32% on VSS, 0.94% on VDD at the bump sites), mutants (28 of 30 and
+20 of 20), coverage (99.8% of lines, 99.7% of branches) and `levels`,
+which reads the partition's PASS.
 
-The run before it, `top-route-5`, failed equivalence, the gate-level runs,
-power and IR on one fault: the scan stitch had reconnected a buffer that
-global placement shared between the provisional end of chain 5 and the
-fill FIFO's ready logic (review finding R21). On `top-route-4` the LVS
-opens, LEF differences, gate-level assertion, hold and slew misses of
-`top-route-1` were all gone (review findings R19 and R20), and one clock
-pin read 60.4 ps of slew at TT against 60 ps, which the ECO's clock step
-now mends (`runs/top_route.rst`).
-
-The project's own checks: `make flat-timing` passes in both modes at SS
-and FF (setup +22.7 ps, hold +2.8 ps, on `route-6` with `top-route-6`);
-`make check-targets` passes every target, 143,573 cells and 36 macros
-among them (on `route-6` with `top-route-5`, whose outline and cell count
-`top-route-6` shares within 4 cells); `make xsim`,
-`make scan-sim-filter_part` (4 of 4 chains on `route-6`) and
-`make scan-sim-sampler` (6 of 6 chains on `top-route-6`) pass.
+The project's own checks on `route-7` with `top-route-7`: `make
+check-targets` passes every target (142,890 cells and 36 macros);
+`make scan-sim-filter_part` (4 of 4 chains) and `make scan-sim-sampler`
+(6 of 6 chains) pass; `make flat-timing` fails. It passes at SS in both
+modes (setup +22.3 ps, hold +19.8 ps) and fails hold at FF by 8.7 ps
+(TNS -230.9 ps, 52 endpoints), every failing path running from the top
+into a partition. The top's own analysis with the partition's views had
+the worst of them at +23.8 ps. The views are scalar and taken with a sharp
+clock edge, while one top buffer drives two partition clock pins with a
+133 ps edge at FF, which slows the partitions' own root buffers in flat
+timing (`runs/top_route.rst`). On `route-6` with `top-route-6` flat timing
+had passed (hold +2.8 ps). `make xsim` passed at the previous records and
+was not run again.
 
 ## Layout of the repository
 
@@ -122,9 +121,8 @@ used. The flow builds a run-time copy of the ASAP7 platform under
 ## Use
 
 The test command is `bash .ci/run`, which runs `make ci`. In a fresh clone
-with an empty HOME, at commit c5db813, it passed its 13 steps in 907 s on
-this machine (the next commit changed the scan stitch, which the partition
-step uses, and was not run through CI alone):
+with an empty HOME, at commit 2d6d4c4, it passed its 13 steps in 876 s on
+this machine:
 
 - the model's unit tests and a check that the cases are current,
 - `signoff run signoff/sampler.toml --only lock,design,bench,mutants,coverage`,
@@ -145,7 +143,13 @@ its inputs' content changes.
 
 ## Open items
 
-- The misses in `signoff/pending`, each with its figure and cause.
+- Flat timing misses hold at FF by 8.7 ps on 52 top-to-partition paths
+  (above). The committed fix, a buffer beside each partition clock pin, has
+  no finished run yet.
+- The top's mutant check leaves two survivors, within its bar but not yet
+  tested or explained: `rtl/issue_unit.sv:458` (bit 8 of partition 3's
+  pending slots stuck at 1) and `rtl/row_sequencer.sv:181` (the reset of
+  `read_odd_address` in partition 3 never taken).
 - One of the 30 mutants drawn on the partition survives the bench: the
   nearest-tap choice at `rtl/row_sequencer.sv:77` (also the two lines that
   coverage misses). That branch is taken only for a tap mask that no
@@ -153,7 +157,7 @@ its inputs' content changes.
   "Footprints that no request makes"), so only a bench on the partition's
   own ports could test it, and none is written. One more drawn mutant
   changes a register in a way that was proved equivalent.
-- The whole design has 143,573 cells (4 x 27,010 and 35,533) and 36 macros against the estimate of about 120,000.
+- The whole design has 142,890 cells (4 x 26,891 and 35,326) and 36 macros against the estimate of about 120,000.
   The top's own logic is about twice its estimate (review finding R13).
 - The timing ECO's session reads a worst setup slack near -1 ns after its
   hold swaps while every path group's worst path meets; the same swaps in
