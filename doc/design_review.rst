@@ -162,12 +162,15 @@ commit 1bc2922).
        during a reset and requires ``req_ready`` one register edge later.
        Every run holds the tap macro reads to the row reads of the pixels
        sent. The ``lag`` run puts one partition behind the others in front
-       of a table rewrite and of replacing tiles. Two mutants survive,
-       because nothing that the specification states shows them at a port
-       or a macro pin. The busy bit stuck at 1 only makes a replacing beat
-       0 wait longer, and fills are not timed. The lost reset changes only
-       the tap macros' address pins while their chip enable is low.
-     - ``signoff run --only mutants`` (28 of 30 and 20 of 20 caught),
+       of a table rewrite and of replacing tiles. The busy bit stuck at 1
+       only makes a replacing beat 0 wait longer, so ``lag`` ends with
+       rounds that hold ``res_ready`` low until a tile for a slot that no
+       held pass reads has been taken. One mutant survives, because nothing
+       that the specification states shows it at a port: the lost reset
+       changes only the tap macros' address pins while their chip enable is
+       low, and the depth select of a cycle without a row read, whose
+       texels no weight or sum takes.
+     - ``signoff run --only mutants`` (29 of 30 and 20 of 20 caught),
        ``drops`` and ``lag`` runs (pass)
    * - R15
      - At ``TAPS`` = 2 the row sequencer's ``lookup_column[0]`` is always

@@ -1070,7 +1070,8 @@ order with the model's.
        both resets
    * - ``lag``
      - one partition behind the others while a table packet or a replacing
-       beat 0 waits for its reads
+       beat 0 waits for its reads, and a tile replaced while results are
+       held back
 
 The model times the hit path cycle by cycle. It does not time the fill
 clock crossing, the cycle at which ``fill_ready`` rises after a reset, the

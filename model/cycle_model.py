@@ -19,7 +19,8 @@ exact, for the planned pipeline at TAPS = 2 or 4, on:
   register ten cycles after the last read, the spine return register one
   cycle later, and quad assembly into the result register in that cycle;
 * result back-pressure through the result register, the result queues and both
-  credit loops;
+  credit loops, with res_ready also held low from the handshake of a request
+  entry marked hold until a fill entry marked release is taken;
 * descriptor packets, which retire in stage 1 once stages 2 to 4 are empty,
   and table packets, which retire at stage 5 once every issued pixel has
   reported rd_done, seen by the top two cycles after its last row read;
@@ -125,6 +126,8 @@ class CycleModel:
         self.fill_phase = fill_phase
 
     def ready_now(self):
+        if self.holding:
+            return False
         if self.res_ready == 0:
             return True
         return self.random.random() < (0.5 if self.res_ready == 1 else 0.9)
@@ -138,6 +141,7 @@ class CycleModel:
         self.request_handshakes = {}
         self.result_handshakes = {}
         self.results = []
+        self.holding = False
         self.issues = []
         self.fill_accepts = []
         self.stalls = {"tile": 0, "beat zero": 0, "pixel credit": 0, "read after write": 0,
@@ -449,6 +453,7 @@ class CycleModel:
                 kind = "request"
             self.skid.append(Item(self.next_request, kind, entry.data))
             self.request_handshakes[self.next_request] = cycle
+            self.holding = self.holding or entry.hold
             self.progress = cycle
             self.next_request += 1
             if self.next_request < len(self.requests):
@@ -484,6 +489,7 @@ class CycleModel:
             if self.issued_seen(time) >= entry.after_issued:
                 self.port_register = self.next_fill
                 self.fill_accepts.append(edge)
+                self.holding = self.holding and not entry.release
                 self.progress = time // CORE_PERIOD
                 self.next_fill += 1
                 if self.next_fill < len(self.fills):

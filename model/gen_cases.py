@@ -297,13 +297,13 @@ class Stream:
         for difference in range(32):
             self.packet(RANGE_TABLE + difference, range_table[difference], ignored=ignored)
 
-    def request(self, pixels, gap=0):
-        self.requests.append(RequestEntry(pack_request(pixels, self.ident), False, gap))
+    def request(self, pixels, gap=0, hold=False):
+        self.requests.append(RequestEntry(pack_request(pixels, self.ident), False, gap, hold))
         self.ident = (self.ident + 1) & 0xFF
         return len(self.requests) - 1
 
-    def quad(self, x, y, gap=0):
-        return self.request([(x, y), (x + 1, y), (x, y + 1), (x + 1, y + 1)], gap)
+    def quad(self, x, y, gap=0, hold=False):
+        return self.request([(x, y), (x + 1, y), (x, y + 1), (x + 1, y + 1)], gap, hold)
 
     def invalidate(self, gap=0):
         self.packet(INVALIDATE, 0, gap)
@@ -842,10 +842,42 @@ def lag():
             stream.quad(*second)
             replaced.append((index, k, first, second))
 
-    fills = planned_fills(stream.requests, [surface])
+    # Part 3. Results are held back from a request marked hold until the last beat
+    # of a tile has been taken. The held quads read tile (1,0) alone, and the tile
+    # sent meanwhile replaces the one in tap slot 0, which no held pass reads, so
+    # its beat 0 must not wait for them. It is offered once nine held passes have
+    # issued, which six result credits and three queue entries a partition always
+    # allow, and more quads are held than can issue. Over four rounds the held
+    # passes start after every count of earlier requests modulo 4.
+    held = []
+    for round_number in range(4):
+        while sum(1 for entry in stream.requests if not entry.config) % 4 != round_number:
+            stream.quad(20, 6)
+        first_held = sum(len(Sampler().plan_request(0, entry.data)) for entry in stream.requests if not entry.config)
+        stream.quad(18, 2, gap=255, hold=True)
+        for n in range(1, 14):
+            stream.quad(18 + 2 * (n % 5), 2 + 2 * (n // 5))
+        tile = (4, 0) if round_number % 2 == 0 else (0, 0)
+        readers = [stream.quad(16 * tile[0] + x, y) for x, y in ((4, 4), (8, 8))]
+        held.append((first_held, tile, readers))
+
+    sends = plan_tiles(stream.requests)
+    releases = set()
+    for first_held, tile, _ in held:
+        position = next(n for n, send in enumerate(sends)
+                        if not send.guide and (send.tile_x, send.tile_y) == tile and send.first_pass > first_held)
+        sends[position].after_issued = max(sends[position].after_issued, first_held + 9)
+        releases.add(position)
+    fills = []
+    for position, send in enumerate(sends):
+        entries = expand_sends([send], [surface])
+        entries[-1].release = position in releases
+        fills += entries
+
     run = Run("lag", Phase(stream.requests, fills, [surface]))
     run.figures["rewrite"] = rewrite
     run.figures["replaced"] = replaced
+    run.figures["held"] = held
     return run
 
 
@@ -989,6 +1021,14 @@ def check_lag(run):
         if direct_results(requests, [moved])[number].pixels[k] == results[number].pixels[k]:
             raise ModelError("lag: pixel %d of request entry %d gives the same result from the replacing tile"
                              % (k, index))
+
+    # The tile sent while results are held replaces (0,0) by (4,0) or back.
+    for _, tile, readers in run.figures["held"]:
+        moved = MovedTile(surface, tile, (4 - tile[0], 0))
+        for index in readers:
+            number = result_number(index)
+            if direct_results(requests, [moved])[number].rgb == results[number].rgb:
+                raise ModelError("lag: request entry %d gives the same result from the old tile in slot 0" % index)
     return len(run.figures["replaced"])
 
 
@@ -1013,12 +1053,13 @@ def check_rewrites(run):
 # FILES
 
 def request_line(entry):
-    return "%032x" % (entry.data | int(entry.config) << 104 | entry.gap << 105)
+    return "%032x" % (entry.data | int(entry.config) << 104 | entry.gap << 105 | int(entry.hold) << 113)
 
 
 def fill_line(entry):
     word = (entry.data | int(entry.flush) << 256 | int(entry.guide) << 257 | entry.tile_x << 258
-            | entry.tile_y << 266 | entry.beat << 274 | entry.gap << 279 | entry.after_issued << 287)
+            | entry.tile_y << 266 | entry.beat << 274 | entry.gap << 279 | entry.after_issued << 287
+            | int(entry.release) << 303)
     return "%080x" % word
 
 

@@ -33,6 +33,7 @@ class RequestEntry:
     data: int
     config: bool = False
     gap: int = 0
+    hold: bool = False       # res_ready falls at this entry's handshake
 
 
 @dataclass
@@ -45,6 +46,7 @@ class FillEntry:
     beat: int = 0
     gap: int = 0
     after_issued: int = 0
+    release: bool = False    # res_ready rises once this beat is taken
 
 
 @dataclass

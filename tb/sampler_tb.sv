@@ -113,6 +113,7 @@ module sampler_tb;
   logic [31:0] ready_random;
   logic        ready_high;
   int          ready_left;           // core cycles left in the current burst
+  logic        holding;              // res_ready held low until a release beat is taken
 
   phase_layout_t layout_a;
   phase_layout_t layout_b;
@@ -329,7 +330,7 @@ module sampler_tb;
       if (failed) return;
       request_memory[request_base + layout.request_count - 1] = '1;
       $readmemh({stem, ".req.hex"}, request_memory, request_base, request_base + layout.request_count - 1);
-      if (request_memory[request_base + layout.request_count - 1][127:113] != '0) begin
+      if (request_memory[request_base + layout.request_count - 1][127:114] != '0) begin
         fail($sformatf("%s.req.hex holds fewer than %0d entries", stem, layout.request_count));
       end
     end
@@ -338,7 +339,7 @@ module sampler_tb;
       if (failed) return;
       fill_memory[fill_base + layout.fill_count - 1] = '1;
       $readmemh({stem, ".fill.hex"}, fill_memory, fill_base, fill_base + layout.fill_count - 1);
-      if (fill_memory[fill_base + layout.fill_count - 1][319:303] != '0) begin
+      if (fill_memory[fill_base + layout.fill_count - 1][319:304] != '0) begin
         fail($sformatf("%s.fill.hex holds fewer than %0d entries", stem, layout.fill_count));
       end
     end
@@ -437,7 +438,9 @@ module sampler_tb;
   // RESULT READY
   // Low bursts long enough for both output entries to fill.
   always @(negedge clk_core) begin
-    if (ready_pattern == 1 || ready_pattern == 2) begin
+    if (holding) begin
+      res_ready = 1'b0;
+    end else if (ready_pattern == 1 || ready_pattern == 2) begin
       // A low burst of 0 cycles goes straight to the next high one.
       while (ready_left == 0) begin
         ready_random = scramble(ready_random);
@@ -480,6 +483,12 @@ module sampler_tb;
         @(negedge clk_core);
         if (phase != phase_number) return;
       end while (request_handshakes < target);
+
+      // Result hold from this handshake on
+      if (entry[113]) begin
+        holding   = 1'b1;
+        res_ready = 1'b0;
+      end
     end
 
     req_valid     = 1'b0;
@@ -522,6 +531,7 @@ module sampler_tb;
         @(negedge clk_fill);
         if (phase != phase_number) return;
       end while (fill_handshakes < target);
+      if (entry[303]) holding = 1'b0;
     end
 
     fill_valid = 1'b0;
@@ -543,6 +553,7 @@ module sampler_tb;
     issued_passes     = 0;
     pass_entry        = 0;
     pass_pixel        = 0;
+    holding           = 1'b0;
     fork
       play_requests(phase_number, layout);
       play_fills(phase_number, layout);
@@ -703,6 +714,7 @@ module sampler_tb;
     window_last_result   = -1;
     current              = '0;
     ready_pattern        = 0;
+    holding              = 1'b0;
 
     read_settings();
     if (!failed) play_run();
@@ -837,9 +849,9 @@ module sampler_tb;
     end
     idle_cycles = progress ? 0 : idle_cycles + 1;
     if ((idle_cycles > IDLE_LIMIT || core_cycle > cycle_limit) && !failed) begin
-      fail($sformatf("stalled: %0d of %0d results, requests taken %0d (all %b), fill beats offered %0d of %0d (all taken %b), %0d passes issued, req_ready %b fill_ready %b",
+      fail($sformatf("stalled: %0d of %0d results, requests taken %0d (all %b), fill beats offered %0d of %0d (all taken %b), %0d passes issued, req_ready %b fill_ready %b, results held %b",
                      results_received, current.result_count, requests_taken, requests_done,
-                     fills_offered, current.fill_count, fills_done, issued_passes, req_ready, fill_ready));
+                     fills_offered, current.fill_count, fills_done, issued_passes, req_ready, fill_ready, holding));
     end
 
     // Reset window for the cycle that starts now

@@ -146,10 +146,14 @@ its inputs' content changes.
 - Flat timing misses hold at FF by 8.7 ps on 52 top-to-partition paths
   (above). The committed fix, a buffer beside each partition clock pin, has
   no finished run yet.
-- The top's mutant check leaves two survivors, within its bar but not yet
-  tested or explained: `rtl/issue_unit.sv:458` (bit 8 of partition 3's
-  pending slots stuck at 1) and `rtl/row_sequencer.sv:181` (the reset of
-  `read_odd_address` in partition 3 never taken).
+- The top's mutant check on `top-route-7` left two survivors. The `lag`
+  run now holds results back while a tile replaces one that no held pass
+  reads, which catches the first (`rtl/issue_unit.sv:458`, a busy-slot
+  bit of partition 3 stuck at 1): 29 of 30 and 20 of 20 in a
+  `signoff run --only bench,mutants` on the current bench, whose full run
+  has not been repeated. The other, the lost reset of `read_odd_address`
+  at `rtl/row_sequencer.sv:181`, cannot be seen at the sampler's ports
+  (notes "Testbench cases", section "Reset values that no read sees").
 - One of the 30 mutants drawn on the partition survives the bench: the
   nearest-tap choice at `rtl/row_sequencer.sv:77` (also the two lines that
   coverage misses). That branch is taken only for a tap mask that no
