@@ -267,10 +267,20 @@ routing.
      - 0
      - 35,326
      - 5,108
+   * - top-route-8
+     - ``sampler``, a buffer beside each partition clock pin
+     - finish, ECO, ``signoff run`` PASS; flat timing passes
+     - +30.6
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 35,329
+     - 5,109
 
 The records of these runs are in ``first_synthesis.rst``,
 ``first_placement.rst``, ``partition_route.rst`` and ``top_route.rst``. The
 pictures ``filter_part_placed.png`` and ``sampler_placed.png`` are of
 ``place-2`` and ``place-top-2``, and ``filter_part_routed.png`` and
-``sampler_routed.png`` of ``route-7`` and ``top-route-7``. The figures of
+``sampler_routed.png`` of ``route-7`` and ``top-route-8``. The figures of
 each full ``signoff run`` are in ``signoff.csv``, which the command writes.

@@ -246,3 +246,44 @@ while in flat timing the partition's own root buffer sees it:
 The fix gives each partition clock pin a buffer of its own, 1 um outside
 the partition's edge, after the tree is built and before repair, so that
 the edge at the pin matches the views.
+
+Top-route-8
+-----------
+
+Built again from the clock tree with a BUFx12 placed 1 um outside each
+partition's clock pin after the tree and before repair::
+
+    [INFO FLW-0734] u_part3/clk_core buffered at 210.68 152.976 um
+
+Repair after the tree found the same 766 hold endpoints and inserted the
+same 1,133 buffers as on ``top-route-7``, and the router ended with no
+violation. Final report: setup +30.6 ps and hold +3.7 ps. ``signoff run``
+ended SIGNOFF PASS with 29 checks passed (commit af905a0, with the
+extended ``lag`` run): setup +30.6 ps at SS, hold +3.1 ps at FF, clock
+slew 52.8 ps at TT, 124.65 mW, IR 1.32% and 0.94%, mutants 29 of 30 and
+20 of 20, 35,329 cells.
+
+.. list-table:: Flat timing at FF, hold, ``route-7`` with each top
+   :header-rows: 1
+
+   * - class
+     - top-route-7
+     - top-route-8
+   * - top to partition
+     - -8.7 ps (52 failing)
+     - +7.6 ps
+   * - partition
+     - +4.8 ps
+     - +6.2 ps
+   * - partition to top
+     - +31.2 ps
+     - +18.2 ps
+   * - top
+     - +3.8 ps
+     - +4.7 ps
+   * - ports
+     - +3.3 ps
+     - +3.1 ps
+
+Flat timing passes in both modes at SS and FF. Check-targets and the scan
+shift simulation were not repeated on this run before it was recorded.

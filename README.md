@@ -13,19 +13,15 @@ normalizes the sums through a reciprocal. The design targets ASAP7 at
 
 ![sampler after routing](runs/sampler_routed.png)
 
-`sampler` after routing and finish (run `top-route-7`): the four partitions in
+`sampler` after routing and finish (run `top-route-8`): the four partitions in
 the corners of the upper part, the spine between them, the guide macros
 beside the south partitions, and every port on the south edge.
 
-**Status: both levels SIGNOFF PASS; flat timing open.** `filter_part` on
-`route-7` (commit 2d6d4c4) and `sampler` on `top-route-7` (commit dd17ec3)
-end SIGNOFF PASS in the full `signoff run`, and `signoff/pending` is empty.
-The project's own flat timing across the hierarchy fails hold at FF by
-8.7 ps on 52 paths from the top into the partitions (below). A fix to the
-top's clock tree (a buffer at each partition clock pin,
-`flow/sampler/cts_finish.tcl`) is committed but its run, `top-route-8`,
-had not finished when these results were recorded, so `make` now builds a
-top that has not been signed off.
+**Status: both levels SIGNOFF PASS, flat timing passes.** `filter_part` on
+`route-7` (commit 2d6d4c4) and `sampler` on `top-route-8` (commit af905a0)
+end SIGNOFF PASS in the full `signoff run`, `signoff/pending` is empty, and
+the project's flat timing across the hierarchy passes in every mode and
+corner on `route-7` with `top-route-8`.
 
 RTL freeze: commit a999dce (see the specification, `doc/plan.rst`, section
 RTL freeze). From then on an RTL change needs a reason from a report, a
@@ -34,7 +30,7 @@ review finding or a failing test.
 ## Targets and measured results
 
 Partition figures are from run `route-7` and its `signoff run` (commit
-2d6d4c4); top figures from `top-route-7` (commit dd17ec3). Runs are described in
+2d6d4c4); top figures from `top-route-8` (commit af905a0). Runs are described in
 `runs/README.rst`. SRAM timing rests on the kit's typical-only fakeram
 views and is an estimate.
 
@@ -43,17 +39,17 @@ views and is an estimate.
 | hit latency, cycles (`TAPS` = 2) | at most 16 / `TAPS` + 22 = 30 | 29 | bench `workload` |
 | hit throughput, pixels per 1000 cycles | at least 250 x `TAPS` = 500 | 500 | bench `workload` |
 | bench runs passing | 12 of 12 | 12 of 12 at both levels | `signoff run` |
-| mutants caught | bars of the locked limits | 29 of 30 and 8 of 8 (partition); 28 of 30 and 20 of 20 (top) | `signoff run` |
+| mutants caught | bars of the locked limits | 29 of 30 and 8 of 8 (partition); 29 of 30 and 20 of 20 (top) | `signoff run` |
 | line and branch coverage | 90% | 99.4% and 99.1% (partition); 99.8% and 99.7% (top) | `signoff run` |
 | `filter_part` setup at SS, extracted | 0 ps | +10.2 ps | `signoff run`, `route-7` |
 | `filter_part` hold at FF, extracted | 0 ps | +5.2 ps | `signoff run`, `route-7` |
-| `sampler` setup at SS, extracted | 0 ps | +32.6 ps | `signoff run`, `top-route-7` |
-| `sampler` hold at FF, extracted | 0 ps | +3.4 ps | `signoff run`, `top-route-7` |
-| flat timing across the hierarchy | 0 ps in every mode and corner | fail: setup +22.3 ps at SS, hold -8.7 ps at FF on 52 top-to-partition paths, in func and shift (`route-7` with `top-route-7`) | `make flat-timing` |
+| `sampler` setup at SS, extracted | 0 ps | +30.6 ps | `signoff run`, `top-route-8` |
+| `sampler` hold at FF, extracted | 0 ps | +3.1 ps | `signoff run`, `top-route-8` |
+| flat timing across the hierarchy | 0 ps in every mode and corner | setup +22.3 ps at SS, hold +3.1 ps at FF, in func and shift (`route-7` with `top-route-8`; `top-route-7` failed hold by 8.7 ps) | `make flat-timing` |
 | slew | 227 ps | no pin over at either level | `signoff run` |
-| clock slew at TT | 60 ps | partition pass; 53.2 ps top | `signoff run` |
+| clock slew at TT | 60 ps | partition pass; 52.8 ps top | `signoff run` |
 | `filter_part` cells | about 26,000 | 24,805 synthesized, 26,891 placed and routed | `route-7` |
-| `sampler` own cells | about 16,000 (limits: 32,000, bar 48,000) | 27,953 synthesized, 35,326 placed and routed | `top-route-7` |
+| `sampler` own cells | about 16,000 (limits: 32,000, bar 48,000) | 27,953 synthesized, 35,329 placed and routed | `top-route-8` |
 | whole design | about 120,000 cells, 36 macros | 142,890 cells (4 x 26,891 and 35,326) and 36 macros | `make check-targets` |
 | outlines (die, core) | square | 107.46 um and 105.3 um; 320.22 um and 318.06 um | outline records at freeze |
 | start utilization | 54% partition, 52% top | 54.0%, 52.08% | outline records |
@@ -74,27 +70,27 @@ macro stack from both ends (`route-6` dropped 0.557% there). Setup +10.2 ps
 at SS, hold +5.2 ps at FF, 24.56 mW, DRC and LVS clean, mutants 29 of 30,
 coverage 99.4% of lines and 99.1% of branches (`runs/partition_route.rst`).
 
-`signoff run signoff/sampler.toml` on `top-route-7` (commit dd17ec3):
-SIGNOFF PASS with 29 checks passed: setup +32.6 ps at SS and hold +3.4 ps
-at FF in both modes, clocks (53.2 ps of clock slew at TT), DRC, LVS,
-equivalence, every gate-level run, power (124.6 mW on the `workload` run),
-IR (1.32% on VSS, 0.94% on VDD at the bump sites), mutants (28 of 30 and
-20 of 20), coverage (99.8% of lines, 99.7% of branches) and `levels`,
-which reads the partition's PASS.
+`signoff run signoff/sampler.toml` on `top-route-8` (commit af905a0):
+SIGNOFF PASS with 29 checks passed: setup +30.6 ps at SS and hold +3.1 ps
+at FF in both modes, clocks (52.8 ps of clock slew at TT), DRC, LVS,
+equivalence, every gate-level run, power (124.65 mW on the `workload`
+run), IR (1.32% on VSS, 0.94% on VDD at the bump sites), mutants (29 of 30
+and 20 of 20), coverage (99.8% of lines, 99.7% of branches) and `levels`,
+which reads the partition's PASS. `top-route-7` (commit dd17ec3) had also
+ended SIGNOFF PASS, but flat timing failed on it.
 
-The project's own checks on `route-7` with `top-route-7`: `make
-check-targets` passes every target (142,890 cells and 36 macros);
-`make scan-sim-filter_part` (4 of 4 chains) and `make scan-sim-sampler`
-(6 of 6 chains) pass; `make flat-timing` fails. It passes at SS in both
-modes (setup +22.3 ps, hold +19.8 ps) and fails hold at FF by 8.7 ps
-(TNS -230.9 ps, 52 endpoints), every failing path running from the top
-into a partition. The top's own analysis with the partition's views had
-the worst of them at +23.8 ps. The views are scalar and taken with a sharp
-clock edge, while one top buffer drives two partition clock pins with a
-133 ps edge at FF, which slows the partitions' own root buffers in flat
-timing (`runs/top_route.rst`). On `route-6` with `top-route-6` flat timing
-had passed (hold +2.8 ps). `make xsim` passed at the previous records and
-was not run again.
+`make flat-timing` on `route-7` with `top-route-8` passes in both modes
+at SS (setup +22.3 ps, hold +19.6 ps) and FF (hold +3.1 ps, top to
+partition +7.6 ps). On `top-route-7` it had failed hold at FF by 8.7 ps on
+52 paths from the top into the partitions, which the top's own analysis
+with the views had at up to +23.8 ps: one top buffer drove two partition
+clock pins with a 133 ps edge, and the scalar views assume a sharp one.
+Each partition clock pin now has a buffer of its own beside it
+(`runs/top_route.rst`). `make check-targets` passed on `top-route-7`
+(142,890 cells and 36 macros; `top-route-8` has 3 more cells) and the scan
+shift simulation passed 4 of 4 partition and 6 of 6 top chains there;
+neither was repeated on `top-route-8` before these records. `make xsim`
+passed at the previous records and was not run again.
 
 ## Layout of the repository
 
@@ -143,15 +139,11 @@ its inputs' content changes.
 
 ## Open items
 
-- Flat timing misses hold at FF by 8.7 ps on 52 top-to-partition paths
-  (above). The committed fix, a buffer beside each partition clock pin, has
-  no finished run yet.
 - The top's mutant check on `top-route-7` left two survivors. The `lag`
   run now holds results back while a tile replaces one that no held pass
   reads, which catches the first (`rtl/issue_unit.sv:458`, a busy-slot
-  bit of partition 3 stuck at 1): 29 of 30 and 20 of 20 in a
-  `signoff run --only bench,mutants` on the current bench, whose full run
-  has not been repeated. The other, the lost reset of `read_odd_address`
+  bit of partition 3 stuck at 1): 29 of 30 and 20 of 20 on `top-route-8`.
+  The partition's full run has not been repeated with this bench. The other, the lost reset of `read_odd_address`
   at `rtl/row_sequencer.sv:181`, cannot be seen at the sampler's ports
   (notes "Testbench cases", section "Reset values that no read sees").
 - One of the 30 mutants drawn on the partition survives the bench: the
