@@ -269,7 +269,8 @@ routing.
      - 5,108
    * - top-route-8
      - ``sampler``, a buffer beside each partition clock pin
-     - finish, ECO, ``signoff run`` PASS; flat timing passes
+     - finish, ECO (97 hold swaps), ``signoff run`` PASS; flat timing
+       passes
      - +30.6
      - 0
      - +3.7

@@ -257,7 +257,8 @@ partition's clock pin after the tree and before repair::
 
 Repair after the tree found the same 766 hold endpoints and inserted the
 same 1,133 buffers as on ``top-route-7``, and the router ended with no
-violation. Final report: setup +30.6 ps and hold +3.7 ps. ``signoff run``
+violation. The ECO slowed 97 cells for hold. Final report: setup
++30.6 ps and hold +3.7 ps. ``signoff run``
 ended SIGNOFF PASS with 29 checks passed (commit af905a0, with the
 extended ``lag`` run): setup +30.6 ps at SS, hold +3.1 ps at FF, clock
 slew 52.8 ps at TT, 124.65 mW, IR 1.32% and 0.94%, mutants 29 of 30 and
