@@ -58,7 +58,7 @@ views and is an estimate.
 | static IR drop | 0.5% partition, 2.0% top | 0.238% VSS, 0.215% VDD partition; 1.32% VSS, 0.94% VDD top | `signoff run` |
 | power on the `workload` run | none stated | 24.56 mW a partition; 124.6 mW for the whole design, the partitions at their own runs' figure | `signoff run` |
 | DRC, LVS | sign-off | pass at the partition; pass at the top (0 router violations, DRC and LVS clean) | `signoff run` |
-| scan shift through every chain | every chain | 4 of 4 partition chains on `route-7` (648 and 649 flops); 6 of 6 top chains on `top-route-7` (1,402 to 4,269 flops) | `make scan-sim-filter_part`, `make scan-sim-sampler` |
+| scan shift through every chain | every chain | 4 of 4 partition chains on `route-7` (648 and 649 flops); 6 of 6 top chains on `top-route-8` (1,402 to 4,269 flops) | `make scan-sim-filter_part`, `make scan-sim-sampler` |
 | withdrawn 256x128 shape | in no netlist | none | `make check-withdrawn`, `make check-targets` |
 
 ## Sign-off
@@ -87,9 +87,10 @@ with the views had at up to +23.8 ps: one top buffer drove two partition
 clock pins with a 133 ps edge, and the scalar views assume a sharp one.
 Each partition clock pin now has a buffer of its own beside it
 (`runs/top_route.rst`). `make check-targets` passed on `top-route-7`
-(142,890 cells and 36 macros; `top-route-8` has 3 more cells) and the scan
-shift simulation passed 4 of 4 partition and 6 of 6 top chains there;
-neither was repeated on `top-route-8` before these records. `make xsim`
+(142,890 cells and 36 macros; `top-route-8` has 3 more cells) and was not
+repeated on `top-route-8` before these records. The scan shift simulation
+passes 4 of 4 partition chains on `route-7` and 6 of 6 top chains on
+`top-route-8`. `make xsim`
 passed at the previous records and was not run again.
 
 ## Layout of the repository
