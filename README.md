@@ -50,7 +50,7 @@ views and is an estimate.
 | clock slew at TT | 60 ps | partition pass; 52.8 ps top | `signoff run` |
 | `filter_part` cells | about 26,000 | 24,805 synthesized, 26,891 placed and routed | `route-7` |
 | `sampler` own cells | about 16,000 (limits: 32,000, bar 48,000) | 27,953 synthesized, 35,329 placed and routed | `top-route-8` |
-| whole design | about 120,000 cells, 36 macros | 142,890 cells (4 x 26,891 and 35,326) and 36 macros | `make check-targets` |
+| whole design | about 120,000 cells, 36 macros | 142,893 cells (4 x 26,891 and 35,329) and 36 macros | `make check-targets`, `top-route-8` |
 | outlines (die, core) | square | 107.46 um and 105.3 um; 320.22 um and 318.06 um | outline records at freeze |
 | start utilization | 54% partition, 52% top | 54.0%, 52.08% | outline records |
 | SLVT share | at most 35% at each level | 34.2% and 28.1% at synthesis; 26.4% partition, 18.4% top routed | `make check-targets` |
@@ -86,9 +86,8 @@ partition +7.6 ps). On `top-route-7` it had failed hold at FF by 8.7 ps on
 with the views had at up to +23.8 ps: one top buffer drove two partition
 clock pins with a 133 ps edge, and the scalar views assume a sharp one.
 Each partition clock pin now has a buffer of its own beside it
-(`runs/top_route.rst`). `make check-targets` passed on `top-route-7`
-(142,890 cells and 36 macros; `top-route-8` has 3 more cells) and was not
-repeated on `top-route-8` before these records. The scan shift simulation
+(`runs/top_route.rst`). `make check-targets` passes on `route-7` with
+`top-route-8` (142,893 cells and 36 macros). The scan shift simulation
 passes 4 of 4 partition chains on `route-7` and 6 of 6 top chains on
 `top-route-8`. `make xsim`
 passed at the previous records and was not run again.
@@ -154,7 +153,7 @@ its inputs' content changes.
   "Footprints that no request makes"), so only a bench on the partition's
   own ports could test it, and none is written. One more drawn mutant
   changes a register in a way that was proved equivalent.
-- The whole design has 142,890 cells (4 x 26,891 and 35,326) and 36 macros against the estimate of about 120,000.
+- The whole design has 142,893 cells (4 x 26,891 and 35,329) and 36 macros against the estimate of about 120,000.
   The top's own logic is about twice its estimate (review finding R13).
 - The timing ECO's session reads a worst setup slack near -1 ns after its
   hold swaps while every path group's worst path meets; the same swaps in
