@@ -24,3 +24,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# OUTLINE AT RTL FREEZE
+# Square die that gives 54% start utilization on the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+max = 11548

@@ -53,6 +53,12 @@ input_ns = [0.0, 0.69]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# OUTLINE AT RTL FREEZE
+# Square die that gives 52% start utilization with the partitions placed.
+[[goal]]
+figure = "die_area_um2"
+max = 102541
+
 # HIT THROUGHPUT AND LATENCY
 [[goal]]
 figure = "hit_throughput_margin"
