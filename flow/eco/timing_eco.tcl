@@ -23,65 +23,131 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# THRESHOLD SWAP
-# The resizer times with its own wire estimate, so the setup misses that
-# extraction shows are mended here. Each cell on a missing path takes the
-# SLVT flavour of its master, which has the same footprint and pins, so no
-# wire changes. Rounds repeat until no path misses by the margin.
+# PATH SWAPS
+# Both timing loops swap cells between flavours of the same footprint and
+# pins, so no wire changes. A setup miss takes the SLVT flavour of every
+# cell on its path. A hold miss slows one cell a path and a round, the one
+# nearest the endpoint (the launching flop included) whose output keeps
+# ECO_HOLD_SETUP_GUARD ps of setup slack, to the next slower flavour.
+# Rounds repeat until no path misses by the margin or no cell can change.
 set swaps {}
+set slew_drivers {}
 
 # The swap list names each cell as the database does: a cell that repair
 # added inside a module has a flat name there and a hierarchical one here.
 proc db_name { inst } {
   return [[sta::sta_to_db_inst $inst] getName]
 }
-for { set round 1 } { $round <= 10 } { incr round } {
-  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max [expr { $::env(ECO_SETUP_MARGIN) }] -sort_by_slack]
-  if { [llength $paths] == 0 } {
-    break
+
+proc faster_flavour { master } {
+  if { [regexp {^(SDF|DFF|ICG)} $master] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base flavour] } {
+    return ""
   }
-  # Path objects do not outlive a change of the netlist, so each path is
-  # first read as the names of its cells.
-  set path_cells {}
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set inst [get_cells -quiet -of_objects [get_property $point pin]]
-      if { $inst != "" } {
-        lappend path_cells [get_full_name $inst]
+  if { [get_lib_cells -quiet */${base}SL] == "" } {
+    return ""
+  }
+  return ${base}SL
+}
+
+proc slower_flavour { master } {
+  if { ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavour] || [regexp {^ICG} $master] } {
+    return ""
+  }
+  set next [expr { $flavour == "SL" ? "L" : "R" }]
+  if { [get_lib_cells -quiet */${base}${next}] == "" } {
+    return ""
+  }
+  return ${base}${next}
+}
+
+# OpenSTA's incremental worst slack and TNS went stale after replace_cell
+# calls between slack queries: the session read -711 ps of setup after the
+# hold swaps (route-7) while a full search of the same netlist read
+# +12.3 ps. Each round therefore starts from a full timing update, and so
+# do the final figures.
+proc swap_paths { delay margin } {
+  global swaps slew_drivers
+  set guard [expr { $::env(ECO_HOLD_SETUP_GUARD) }]
+  set total 0
+  for { set round 1 } { $round <= 10 } { incr round } {
+    sta::find_timing -full_update
+    set paths [find_timing_paths -path_delay $delay -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $margin -sort_by_slack]
+    if { [llength $paths] == 0 } {
+      break
+    }
+
+    # Path objects do not outlive a change of the netlist, so each path is
+    # first read as the names of its output pins, endpoint first.
+    set path_pins {}
+    foreach path $paths {
+      set names {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if { [get_property $pin direction] == "output" } {
+          set names [linsert $names 0 [get_full_name $pin]]
+        }
+      }
+      lappend path_pins $names
+    }
+    set path_count [llength $paths]
+    set paths {}
+
+    set round_swaps 0
+    set touched {}
+    foreach names $path_pins {
+      foreach name $names {
+        set pin [get_pins $name]
+        set inst [get_cells -quiet -of_objects $pin]
+        if { $inst == "" } {
+          continue
+        }
+        set inst_name [get_full_name $inst]
+        if { [lsearch -exact $touched $inst_name] >= 0 || [lsearch -exact $slew_drivers $inst_name] >= 0 } {
+          continue
+        }
+        if { $delay == "max" } {
+          set master [faster_flavour [get_property $inst ref_name]]
+        } else {
+          set master [slower_flavour [get_property $inst ref_name]]
+          if { $master != "" } {
+            set setup [get_property $pin slack_max]
+            if { $setup == "INF" || $setup < $guard } {
+              continue
+            }
+          }
+        }
+        if { $master == "" } {
+          continue
+        }
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        lappend swaps [list [db_name $inst] $master]
+        lappend touched $inst_name
+        incr round_swaps
+        if { $delay == "min" } {
+          break
+        }
       }
     }
-  }
-  set path_count [llength $paths]
-  set paths {}
-  set round_swaps 0
-  foreach name [lsort -unique $path_cells] {
-    set inst [get_cells $name]
-    set master [get_property $inst ref_name]
-    if { [regexp {^(SDF|DFF|ICG)} $master] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base flavour] } {
-      continue
+    incr total $round_swaps
+    utl::info FLW 743 "$delay round $round: $path_count paths within the margin, $round_swaps cells swapped"
+    if { $round_swaps == 0 } {
+      break
     }
-    set faster [get_lib_cells -quiet */${base}SL]
-    if { $faster == "" } {
-      continue
-    }
-    replace_cell $inst [lindex $faster 0]
-    lappend swaps [list [db_name $inst] ${base}SL]
-    incr round_swaps
   }
-  utl::info FLW 743 "threshold round $round: $path_count paths within the margin, $round_swaps cells swapped"
-  if { $round_swaps == 0 } {
-    break
-  }
+  return $total
 }
-utl::info FLW 744 "[llength $swaps] cells swapped to SLVT"
+
+# SETUP SWAP
+# The resizer times with its own wire estimate, so the setup misses that
+# extraction shows are mended here.
+utl::info FLW 744 "[swap_paths max $::env(ECO_SETUP_MARGIN)] cells swapped to SLVT for setup"
 
 # SLEW SWAP
 # A net whose extracted slew comes within ECO_SLEW_LIMIT ps of the limit
 # (a long reset or select net that the global route estimate passed) gets an
 # SLVT driver of the same footprint, which drives harder. The hold swaps
 # below leave these drivers alone.
-set slew_drivers {}
 for { set round 1 } { $round <= 3 } { incr round } {
   set_max_transition [expr { $::env(ECO_SLEW_LIMIT) }] [current_design]
   sta::redirect_string_begin
@@ -171,87 +237,14 @@ foreach pin $clock_pins {
 utl::info FLW 752 "$clock_swaps clock drivers swapped"
 
 # HOLD SWAP
-# A hold miss of a few ps that extraction shows is mended the other way: a
-# cell on the path takes the next slower flavour (SLVT to LVT, LVT to RVT),
-# again with the same footprint and pins. The cell nearest the endpoint goes
-# first, the launching flop included, and only where every path through its
-# output keeps ECO_HOLD_SETUP_GUARD ps of setup slack. One cell a path and a
-# round, until no path misses by the margin or no cell can be slowed.
-proc slower_flavour { master } {
-  if { ![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavour] || [regexp {^ICG} $master] } {
-    return ""
-  }
-  set next [expr { $flavour == "SL" ? "L" : "R" }]
-  if { [get_lib_cells -quiet */${base}${next}] == "" } {
-    return ""
-  }
-  return ${base}${next}
-}
-
-set hold_swaps 0
-set guard [expr { $::env(ECO_HOLD_SETUP_GUARD) }]
-for { set round 1 } { $round <= 10 } { incr round } {
-  set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-    -slack_max [expr { $::env(ECO_HOLD_MARGIN) }] -sort_by_slack]
-  if { [llength $paths] == 0 } {
-    break
-  }
-  # Path objects do not outlive a change of the netlist or a new timing
-  # query, so each path is first read as the names of its output pins.
-  set path_pins {}
-  foreach path $paths {
-    set names {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if { [get_property $pin direction] == "output" } {
-        set names [linsert $names 0 [get_full_name $pin]]
-      }
-    }
-    lappend path_pins $names
-  }
-  set path_count [llength $paths]
-  set paths {}
-  set round_swaps 0
-  set touched {}
-  foreach names $path_pins {
-    foreach name $names {
-      set pin [get_pins $name]
-      set inst [get_cells -quiet -of_objects $pin]
-      if { $inst == "" || [lsearch -exact $touched [get_full_name $inst]] >= 0
-           || [lsearch -exact $slew_drivers [get_full_name $inst]] >= 0 } {
-        continue
-      }
-      set master [slower_flavour [get_property $inst ref_name]]
-      if { $master == "" } {
-        continue
-      }
-      set setup [get_property $pin slack_max]
-      if { $setup == "INF" || $setup < $guard } {
-        continue
-      }
-      replace_cell $inst [lindex [get_lib_cells */$master] 0]
-      lappend swaps [list [db_name $inst] $master]
-      lappend touched [get_full_name $inst]
-      incr round_swaps
-      break
-    }
-  }
-  incr hold_swaps $round_swaps
-  utl::info FLW 747 "hold round $round: $path_count paths within the margin, $round_swaps cells slowed"
-  if { $round_swaps == 0 } {
-    break
-  }
-}
-utl::info FLW 748 "$hold_swaps cells slowed for hold"
+# A hold miss of a few ps that extraction shows is mended the other way.
+utl::info FLW 748 "[swap_paths min $::env(ECO_HOLD_MARGIN)] cells slowed for hold"
 
 # RESULT
+sta::find_timing -full_update
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-# In this session the worst setup slack after the hold swaps has read about
-# -970 ps while every path group's worst path met (top-route-3); the same
-# swaps applied in a fresh session read +28.9 ps. The final report of the
-# swapped database is the figure that counts.
 report_checks -path_delay max -fields {slew cap input_pins} -digits 1
 report_checks -path_delay min -fields {slew cap input_pins} -digits 1
 set list [open $::env(OBJECTS_DIR)/eco_swaps.txt w]
