@@ -281,10 +281,15 @@ handoff: final-filter_part abstract-filter_part final-sampler abstract-sampler
 # Every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks. The partition is signed off first, since the top
 # counts it with its own run.
+# The run applies the release bars, under which nothing may stand open and
+# the faults that need the routed databases are planted too. RELEASE=0
+# gives a working run.
+RELEASE ?= 1
+
 .PHONY: signoff
 # The bump file follows the top's floorplan: a new outline moves the straps.
 signoff: handoff macro-power-views signoff/sampler_bumps.toml
-	SIGNOFF_JOBS=$(NUM_CORES) scripts/signoff.sh
+	SIGNOFF_JOBS=$(NUM_CORES) SIGNOFF_RELEASE=$(RELEASE) scripts/signoff.sh
 
 # CI
 .PHONY: ci

@@ -5,6 +5,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-8}
+release=()
+if [ "${SIGNOFF_RELEASE:-1}" = 1 ]; then
+  release=(--release)
+fi
 results=build/filter_part/results/asap7/filter_part/base
 top_results=build/sampler/results/asap7/sampler/base
 passed=0
@@ -31,7 +35,7 @@ step() {
 verdict() {
   local out=$1
   shift
-  signoff run "$@" -j "$jobs" --out "$out" | tee "$out.log"
+  signoff run "$@" "${release[@]}" -j "$jobs" --out "$out" | tee "$out.log"
   tail -n 1 "$out.log" | grep -q '^SIGNOFF PASS'
 }
 
@@ -45,6 +49,8 @@ step flat-timing make flat-timing
 step targets make check-targets
 step reset-x make xsim
 step withdrawn-shape make check-withdrawn
+step filter_part-floorplan make check-floorplan-filter_part FILTER_PART_CHECK_DB=$results/6_final.odb
+step sampler-floorplan make check-floorplan-sampler SAMPLER_CHECK_DB=$top_results/6_final.odb
 step filter_part-scan make scan-sim-filter_part FILTER_PART_SCAN_DB=$results/6_final.odb
 step sampler-scan make scan-sim-sampler SAMPLER_SCAN_DB=$top_results/6_final.odb
 
