@@ -362,11 +362,12 @@ foreach side {setup hold} {
   }
 }
 set verdict [expr {[llength $problems] ? "FAIL" : "PASS"}]
-set result [open $out_dir/$name.result w]
-puts $result [format "%s %s %s: setup WNS %s ps, TNS %.1f ps, %d failing of %d; hold WNS %s ps, TNS %.1f ps,\
+set summary [format "%s %s %s: setup WNS %s ps, TNS %.1f ps, %d failing of %d; hold WNS %s ps, TNS %.1f ps,\
   %d failing; %s unconstrained endpoints; %d unannotated drivers with loads" $verdict $mode $corner \
   [slack_of $worst(setup)] $total(setup) $fails(setup) $endpoints(setup) [slack_of $worst(hold)] \
   $total(hold) $fails(hold) $unconstrained $unannotated]
+set result [open $out_dir/$name.result w]
+puts $result $summary
 foreach problem $problems {
   puts $result "  $problem"
 }
@@ -378,4 +379,10 @@ foreach class $classes {
     [slack_of $class_worst(setup,$class)] [slack_of $class_worst(hold,$class)] $count(setup,$class)]
 }
 close $result
+
+# A session started on its own prints its verdict too.
+puts $summary
+foreach problem $problems {
+  puts "  $problem"
+}
 exit [expr {[llength $problems] ? 1 : 0}]
