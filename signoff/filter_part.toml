@@ -56,3 +56,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after synthesis and stitches four chains from scan_in to scan_out, which the RTL leaves unread and tied low"
+
+# FAULTS
+# The routed database is named with make -o, so that make never tries to
+# remake it from the earlier stages, which a fault's copy of the build lacks.
+[[fault]]
+name = "cut_scan_chain_floorplan"
+build = "openroad -python -exit -no_splash tests/faults/cut_scan_chain.py build/filter_part/results/asap7/filter_part/base/6_final.odb"
+command = "make -o build/filter_part/results/asap7/filter_part/base/6_final.odb check-floorplan-filter_part FILTER_PART_CHECK_DB=build/filter_part/results/asap7/filter_part/base/6_final.odb"
+says = "FAIL scan chains stitched"
+release = true
+
+[[fault]]
+name = "cut_scan_chain_shift"
+build = "openroad -python -exit -no_splash tests/faults/cut_scan_chain.py build/filter_part/results/asap7/filter_part/base/6_final.odb"
+command = "make scan-sim-filter_part FILTER_PART_SCAN_DB=build/filter_part/results/asap7/filter_part/base/6_final.odb"
+says = "FAIL chain 0 (clk_core, scan_in[0] to scan_out[0]): no length"
+release = true
+
+[[fault]]
+name = "withdrawn_tap_macro"
+build = "python3 tests/faults/withdrawn_instance.py build/filter_part/results/asap7/filter_part/base/1_2_yosys.v"
+command = "make check-withdrawn"
+says = "1 name fakeram_256x128"
