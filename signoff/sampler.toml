@@ -116,3 +116,49 @@ hold = { scan_en = 0 }
 ports = ["scan_in[4]", "scan_in[5]", "scan_out[4]", "scan_out[5]"]
 stage = "layout"
 reason = "the flow swaps the top's flops, all but those of the synchronizers, for scan flops and stitches chains 4 (core) and 5 (fill) between these ports"
+
+# FAULTS
+# The routed database is named with make -o, so that make never tries to
+# remake it from the earlier stages, which a fault's copy of the build lacks.
+[[fault]]
+name = "cut_scan_chain_floorplan"
+build = "openroad -python -exit -no_splash tests/faults/cut_scan_chain.py build/sampler/results/asap7/sampler/base/6_final.odb --chain 4"
+command = "make -o build/sampler/results/asap7/sampler/base/6_final.odb check-floorplan-sampler SAMPLER_CHECK_DB=build/sampler/results/asap7/sampler/base/6_final.odb"
+says = "FAIL scan chains stitched"
+release = true
+
+[[fault]]
+patch = "tests/faults/request_count_no_reset.patch"
+command = "make xsim"
+says = "unknown control outputs"
+
+[[fault]]
+name = "partition_spef_truncated"
+build = "python3 tests/faults/strip_spef.py build/filter_part/results/asap7/filter_part/base/6_final.spef"
+command = "FLAT_MODE=func FLAT_CORNER=slow make flat-timing"
+says = "drivers with loads lack parasitics"
+release = true
+needs = [
+  "build/filter_part/results/asap7/filter_part/base/6_final.v",
+  "build/filter_part/results/asap7/filter_part/base/6_final.spef",
+  "build/sampler/results/asap7/sampler/base/6_final.v",
+  "build/sampler/results/asap7/sampler/base/6_final.spef",
+  "build/platform/asap7/lib/NLDM/*_SS_nldm_*",
+]
+
+[[fault]]
+patch = "tests/faults/core_period_cut.patch"
+command = "FLAT_MODE=func FLAT_CORNER=slow make flat-timing"
+says = "FAIL func slow: setup WNS -"
+release = true
+
+[[fault]]
+name = "wide_partition_channel"
+build = "openroad -python -exit -no_splash tests/faults/widen_channel.py build/sampler/results/asap7/sampler/base/6_final.odb"
+command = "make check-targets"
+says = "FAIL sampler channels between partitions"
+release = true
+needs = [
+  "build/filter_part/results/asap7/filter_part/base/1_2_yosys.v",
+  "build/filter_part/results/asap7/filter_part/base/6_final.odb",
+]
