@@ -20,6 +20,15 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 lib = { slow = "build/power_views/fakeram_256x64.lib", typical = "build/power_views/fakeram_256x64.lib", fast = "build/power_views/fakeram_256x64.lib" }
 
+# PARTITION BENCH
+# Drives the partition's own ports with masks and phases that the top never
+# sends, next to the top's bench at dut.u_part0.
+[[extra_bench]]
+top = "filter_part_tb"
+files = ["tb/filter_part_tb.sv"]
+plusargs = ["+test=part_nearest", "+test=part_traffic", "+test=part_stalls", "+test=part_stalls +seed=2",
+            "+test=part_reset"]
+
 # PORT BUDGETS
 # Every port is registered on both sides of the boundary and gets half the
 # period of its mode against the mean clock arrival.
