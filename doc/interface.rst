@@ -233,6 +233,11 @@ synchronized by the top and acts synchronously.
      - 4, 4
      - scan chains
 
+Each half of ``pix_mask`` is one contiguous range of unmasked taps, or
+none. The partition must take any such mask with any phase, including pairs
+that the top never sends (columns 2 and 3 alone at a phase below 8), and
+apply the nearest-tap rule of the specification to each.
+
 Links and registers
 -------------------
 
