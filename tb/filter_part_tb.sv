@@ -101,7 +101,9 @@ module filter_part_tb;
   logic [7:0] pending_slots [$];    // tap slots of each pixel sent and not yet rd_done
   int         last_rd_done_cycle;
   int         last_write_cycle;
-  int         results_received;
+  int         results_received;     // index of the next expected result
+  int         results_matched;
+  int         results_lost;         // cut off by a reset
   int         pixels_sent;
   int         operations_done;
   int         idle_cycles;
@@ -251,12 +253,12 @@ module filter_part_tb;
     pix_valid    = 1'b0;
     tap_we       = 1'b0;
     cfg_we       = 1'b0;
-    pix_origin_x = next_random();
-    pix_origin_y = next_random();
-    {pix_phase_x, pix_phase_y, pix_guide, pix_mask} = next_random();
-    tap_addr     = next_random();
+    pix_origin_x = 6'(next_random());
+    pix_origin_y = 5'(next_random());
+    {pix_phase_x, pix_phase_y, pix_guide, pix_mask} = 24'(next_random());
+    tap_addr     = 8'(next_random());
     for (int k = 0; k < 8; k++) tap_wdata[32*k +: 32] = next_random();
-    {cfg_addr, cfg_wdata} = next_random();
+    {cfg_addr, cfg_wdata} = 15'(next_random());
   endtask
 
   task automatic next_cycle();
@@ -333,6 +335,7 @@ module filter_part_tb;
             fail($sformatf("%0d results before the reset, its pixels give %0d", results_received, resume));
           end
           $display("reset after %0d of %0d results of the pixels before it", results_received, resume);
+          results_lost += resume - results_received;
           results_received = resume;
           operations_done++;
           continue;
@@ -355,7 +358,7 @@ module filter_part_tb;
         while (credit_left == 0) begin
           credit_random = scramble(credit_random);
           credit_open   = !credit_open;
-          credit_left   = credit_open ? 1 + int'(credit_random[15:0] % 12) : int'(credit_random[15:0] % 41);
+          credit_left   = credit_open ? 1 + int'(credit_random[15:0]) % 12 : int'(credit_random[15:0]) % 41;
         end
         credit_left--;
       end else begin
@@ -420,6 +423,7 @@ module filter_part_tb;
                      expected[7:0]);
             fail("result differs from the model");
           end
+          results_matched++;
         end
         results_received++;
       end
@@ -442,7 +446,8 @@ module filter_part_tb;
     longint unsigned allowed;
     if (released && !failed) begin
       reads   = fakeram7_128x64_activity::reads - tap_reads_base;
-      allowed = longint'(MACROS_PER_READ * 16 / taps_per_cycle) * longint'(pixels_sent);
+      allowed = longint'(MACROS_PER_READ * 16 / taps_per_cycle);
+      allowed *= longint'(pixels_sent);
       if (reads > allowed) begin
         fail($sformatf("%0d tap macro reads, the row reads of %0d pixels make at most %0d", reads, pixels_sent,
                        allowed));
@@ -458,6 +463,8 @@ module filter_part_tb;
     last_rd_done_cycle = -1000;
     last_write_cycle   = -1000;
     results_received   = 0;
+    results_matched    = 0;
+    results_lost       = 0;
     pixels_sent        = 0;
     operations_done    = 0;
     idle_cycles        = 0;
@@ -494,8 +501,8 @@ module filter_part_tb;
     end
     if (results_held != 0) fail($sformatf("%0d result slots never freed", results_held));
 
-    $display("%0d results matched, %0d pixels sent, %0d tap macro reads", results_received, pixels_sent,
-             fakeram7_128x64_activity::reads - tap_reads_base);
+    $display("%0d results matched, %0d lost in resets, %0d pixels sent, %0d tap macro reads", results_matched,
+             results_lost, pixels_sent, fakeram7_128x64_activity::reads - tap_reads_base);
     if (!failed) $display("BENCH PASS");
     $finish;
   end

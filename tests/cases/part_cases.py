@@ -122,7 +122,6 @@ class Run:
         self.entry(PIXEL, gap, origin_x=origin_x, origin_y=origin_y, phase_x=phase_x, phase_y=phase_y,
                    guide=guide, mask=mask)
         self.expected.append(result[0] | result[1] << 8 | result[2] << 16)
-        return setup
 
     def reset(self, gap=0):
         self.entry(RESET, gap, resume=len(self.expected))
