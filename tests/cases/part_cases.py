@@ -172,8 +172,8 @@ class Run:
             columns = self.random_span()
             rows = self.random_span()
             slot = self.random.choice(reading)
-            origin_x = (16 * (slot & 3) + self.random.randrange(13)) % WINDOW_WIDTH
-            origin_y = 16 * (slot >> 2) + self.random.randrange(13)
+            origin_x = (16 * (slot & 3) + self.random.randrange(16)) % WINDOW_WIDTH
+            origin_y = (16 * (slot >> 2) + self.random.randrange(16)) % WINDOW_HEIGHT
             guide = self.random.randrange(256)
             gap = self.random.randrange(12) if self.random.random() < gap_chance else 0
             self.pixel(origin_x, origin_y, self.random.randrange(16), self.random.randrange(16), guide,
