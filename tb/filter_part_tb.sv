@@ -319,6 +319,8 @@ module filter_part_tb;
           last_write_cycle = core_cycle;
         end
 
+        // The top drains every rd_done before a table write. Two idle cycles
+        // then keep the write three cycles behind the last range lookup.
         TABLE_WRITE: begin
           while (pending_slots.size() != 0 || core_cycle - last_rd_done_cycle < TABLE_GAP) next_cycle();
           cfg_we    = 1'b1;
