@@ -30,7 +30,8 @@ step cases-current python3 model/gen_cases.py --check
 step sampler-function signoff run signoff/sampler.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" \
   --out build/ci/sampler_function
 step reset-x make xsim
-step filter_part-design signoff run signoff/filter_part.toml --only lock,design --out build/ci/filter_part_design
+step filter_part-function signoff run signoff/filter_part.toml --only "${CI_PART_CHECKS:-lock,design,bench,mutants,coverage}" \
+  --out build/ci/filter_part_function
 
 # PARTITION THROUGH GLOBAL PLACEMENT
 # Sign-off reads the macros' power views at every corner, early runs too.
