@@ -47,9 +47,9 @@
       "+test=borders",
       "+test=nonquad",
       "+test=invalidate",
-      "+test=reset_core",
-      "+test=reset_fill",
-      "+test=reset_both",
+      "+test=reset_core +random_start +verilator+rand+reset+2",
+      "+test=reset_fill +random_start +verilator+rand+reset+2",
+      "+test=reset_both +random_start +verilator+rand+reset+2",
       "+test=drops",
       "+test=lag"
     ]

@@ -21,7 +21,7 @@ CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 MASK64 = (1 << 64) - 1
 HALF = 0x8000
 ONE = 0x10000
-RESET_REPEATS = 8
+RESET_REPEATS = 12
 
 READY_ALWAYS = 0
 READY_HALF = 1

@@ -29,8 +29,8 @@ module sampler_tb;
   // DUT PORTS
   logic         clk_core    = 1'b0;
   logic         clk_fill    = 1'b0;
-  logic         rst_core_n  = 1'b0;
-  logic         rst_fill_n  = 1'b0;
+  logic         rst_core_n  = 1'b1;
+  logic         rst_fill_n  = 1'b1;
   logic         req_valid   = 1'b0;
   logic         req_ready;
   logic         req_config  = 1'b0;
@@ -106,7 +106,8 @@ module sampler_tb;
   logic [1:0]  reset_kind;
   int          reset_after_fills;
   int          reset_repetitions;
-  int          reset_offset;
+  logic        random_start;
+  logic [63:0] start_pattern;        // no initial value, so it shows how registers start
   int          cycle_limit;
   longint      common_period_ps;   // both clocks return to the same phase
   longint      sweep_start_ps;
@@ -121,6 +122,7 @@ module sampler_tb;
   // PHASE STATE
   phase_layout_t current;
   string         phase_label;
+  longint        phase_start_ps;
   logic          measuring;     // the first phase of the run gives the figures
   int            phase_start_cycle;
   int            phase_number;  // moves on at every start and reset, so stale drivers stop
@@ -148,6 +150,12 @@ module sampler_tb;
   logic unknown_checks_on;
   logic reset_released;   // the power-on reset has ended
   logic link_open;        // transfers count only with both reset inputs high
+
+  // RESET SWEEP
+  logic   anchor_armed;           // the next handshake of the anchor entry is timed
+  longint anchor_offer_ps;        // from the start of phase A, equal in every repetition
+  longint anchor_handshake_ps;
+  longint sweep_instant_ps [$];
 
   // TAP MACRO READS
   longint unsigned tap_reads_base;   // reads before the power-on reset ended
@@ -364,6 +372,7 @@ module sampler_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 1.0;
+    random_start = $test$plusargs("random_start");
     phase_label = "phase A";
 
     load_phase(test_name, 0, 0, 0, layout_a);
@@ -401,7 +410,6 @@ module sampler_tb;
     if ((int'(fill_offset_ns * 1000.0) % 125) == 0) fill_offset_ns += 0.001;
 
     reset_hold_ns = RESET_CYCLES * (core_period_ns > FILL_PERIOD_NS ? core_period_ns : FILL_PERIOD_NS);
-    reset_offset  = int'(scramble(32'(seed) ^ 32'h85ebca6b) % 32'd16);
     ready_random  = scramble(32'(seed) ^ 32'h9e3779b9);
     ready_high    = 1'b1;
     ready_left    = 0;
@@ -415,9 +423,16 @@ module sampler_tb;
     $display("phase A: %0d requests, %0d fill beats, %0d results", layout_a.request_count,
              layout_a.fill_count, layout_a.result_count);
     if (reset_kind != 2'd0) begin
-      $display("phase B: %0d requests, %0d fill beats, %0d results, reset kind %0d after %0d beats, %0d times, offset %0d",
+      $display("phase B: %0d requests, %0d fill beats, %0d results, reset kind %0d after %0d beats, %0d times",
                layout_b.request_count, layout_b.fill_count, layout_b.result_count, reset_kind,
-               reset_after_fills, reset_repetitions, reset_offset);
+               reset_after_fills, reset_repetitions);
+    end
+    if (random_start) begin
+      $display("random start, pattern 0x%016h", start_pattern);
+      if (reset_kind == 2'd0) fail("a random start needs a reset kind for the power-on reset");
+      if ($isunknown(start_pattern) || start_pattern == '0) begin
+        fail("registers start at zero, so the start is not random (+verilator+rand+reset+2 missing)");
+      end
     end
   endtask
 
@@ -544,6 +559,7 @@ module sampler_tb;
     current           = layout;
     measuring         = first;
     phase_start_cycle = core_cycle;
+    phase_start_ps    = now_ps();
     phase_label       = label;
     requests_taken    = 0;
     requests_done     = 1'b0;
@@ -563,6 +579,7 @@ module sampler_tb;
   // The reset inputs move a quarter core cycle after a rising edge, away from every sampling edge.
   task automatic pulse_reset(input logic [1:0] kind);
     phase_number++;
+    anchor_armed = 1'b0;
     req_valid  = 1'b0;
     fill_valid = 1'b0;
     if (kind[0]) rst_core_n = 1'b0;
@@ -572,12 +589,70 @@ module sampler_tb;
     rst_fill_n = 1'b1;
   endtask
 
+  // Repetition r resets r core cycles after the first core edge that follows the
+  // offer of the anchor entry, so the instants step through its whole path.
   task automatic wait_reset_instant(input int repetition);
-    int trigger;
+    int     trigger;
+    longint offer_ps;
     trigger = reset_after_fills < current.fill_count ? reset_after_fills : current.fill_count;
+    anchor_armed = 1'b1;
     while (fills_offered < trigger) @(posedge clk_core);
-    repeat (reset_offset + repetition) @(posedge clk_core);
+
+    offer_ps = now_ps() - phase_start_ps;
+    if (anchor_offer_ps < 0) begin
+      anchor_offer_ps = offer_ps;
+    end else if (offer_ps != anchor_offer_ps) begin
+      fail($sformatf("fill entry %0d offered %0d ps into the phase, earlier repetitions %0d ps", trigger - 1, offer_ps,
+                     anchor_offer_ps));
+    end
+
+    repeat (repetition) @(posedge clk_core);
     #(core_period_ns / 4.0);
+    sweep_instant_ps.push_back(now_ps() - phase_start_ps);
+  endtask
+
+  // The path ends once the read pointer of the pop is back in the fill domain and
+  // fill_ready can follow: the write one fill edge after the handshake, two
+  // synchronizer edges and the pop in the core, then two synchronizer edges and
+  // the ready register in the fill domain.
+  task automatic check_sweep();
+    longint path_ps;
+    longint first_ps;
+    longint last_ps;
+    longint fill_ps;
+    int     fill_first;
+    int     fill_last;
+    int     index;
+    int     covered [int];
+
+    if (anchor_handshake_ps < 0) begin
+      fail($sformatf("no repetition took fill entry %0d before its reset", reset_after_fills - 1));
+      return;
+    end
+    fill_ps  = longint'(FILL_PERIOD_NS * 1000.0);
+    path_ps  = 4 * fill_ps + 3 * longint'(core_period_ns * 1000.0);
+    first_ps = sweep_instant_ps[0] - anchor_handshake_ps;
+    last_ps  = sweep_instant_ps[$] - anchor_handshake_ps;
+
+    // Fill cycles counted from the handshake edge, which is cycle 0.
+    foreach (sweep_instant_ps[i]) begin
+      index = int'((sweep_instant_ps[i] - anchor_handshake_ps + 100 * fill_ps) / fill_ps) - 100;
+      covered[index] = 1;
+    end
+    fill_first = int'((first_ps + 100 * fill_ps) / fill_ps) - 100;
+    fill_last  = int'((last_ps + 100 * fill_ps) / fill_ps) - 100;
+    for (int k = fill_first; k <= fill_last; k++) begin
+      if (!covered.exists(k)) fail($sformatf("no reset in fill cycle %0d of the sweep", k));
+    end
+
+    $display("reset sweep: %0d instants from %0d to %0d ps around the handshake of fill entry %0d, %0d core cycles, fill cycles %0d to %0d",
+             sweep_instant_ps.size(), first_ps, last_ps, reset_after_fills - 1, sweep_instant_ps.size(), fill_first,
+             fill_last);
+    if (first_ps >= 0) fail("the reset sweep starts after the anchor beat is taken");
+    if (last_ps < path_ps) begin
+      fail($sformatf("the reset sweep ends %0d ps after the anchor handshake, before its path ends at %0d ps", last_ps,
+                     path_ps));
+    end
   endtask
 
   // Inside a cast, $realtime reads as whole time units in Verilator, so it passes through a real first.
@@ -608,12 +683,24 @@ module sampler_tb;
       run_fill_clock();
     join_none
 
-    // Power-on reset, timed from the first edge of the later clock.
-    @(posedge clk_fill);
-    @(posedge clk_core);
-    #(core_period_ns / 4.0);
-    sweep_start_ps = now_ps();
-    pulse_reset(2'b11);
+    // Power-on reset, timed from the first edge of the later clock. From a random
+    // start the run's own reset input has been low since time zero, and it rises
+    // after exactly four fill edges, the minimum length.
+    if (random_start) begin
+      repeat (RESET_CYCLES) @(posedge clk_fill);
+      @(posedge clk_core);
+      #(core_period_ns / 4.0);
+      sweep_start_ps = now_ps() - longint'(reset_hold_ns * 1000.0);
+      phase_number++;
+      rst_core_n = 1'b1;
+      rst_fill_n = 1'b1;
+    end else begin
+      @(posedge clk_fill);
+      @(posedge clk_core);
+      #(core_period_ns / 4.0);
+      sweep_start_ps = now_ps();
+      pulse_reset(2'b11);
+    end
     reset_released = 1'b1;
     tap_reads_base = fakeram7_128x64_activity::reads;
     start_phase(layout_a, reset_repetitions > 1 ? "phase A1" : "phase A", 1'b1);
@@ -643,6 +730,7 @@ module sampler_tb;
     wait_phase_complete();
     repeat (DRAIN_CYCLES) @(posedge clk_core);
     check_phase_end();
+    if (reset_kind != 2'd0) check_sweep();
     if (test_name == "drops") check_scan_reset();
     finish_run();
   endtask
@@ -715,8 +803,18 @@ module sampler_tb;
     current              = '0;
     ready_pattern        = 0;
     holding              = 1'b0;
+    anchor_armed         = 1'b0;
+    anchor_offer_ps      = -1;
+    anchor_handshake_ps  = -1;
 
+    // The reset inputs fall a tenth of a core cycle after time zero, ahead of every
+    // clock edge. A value set at time zero makes no edge in the simulator, so the
+    // synchronizers would clear only at their first clock edge. A random start pulls
+    // only the run's own input.
     read_settings();
+    #(core_period_ns / 10.0);
+    rst_core_n = !(random_start ? reset_kind[0] : 1'b1);
+    rst_fill_n = !(random_start ? reset_kind[1] : 1'b1);
     if (!failed) play_run();
   end
 
@@ -896,7 +994,18 @@ module sampler_tb;
       assert (!$isunknown(fill_ready)) else fail("unknown value on fill_ready");
     end
 
-    if (fill_valid && fill_ready) fill_handshakes++;
+    if (fill_valid && fill_ready) begin
+      fill_handshakes++;
+      if (anchor_armed && fills_offered == reset_after_fills) begin
+        if (anchor_handshake_ps < 0) begin
+          anchor_handshake_ps = now_ps() - phase_start_ps;
+        end else if (now_ps() - phase_start_ps != anchor_handshake_ps) begin
+          fail($sformatf("fill entry %0d taken %0d ps into the phase, earlier repetitions %0d ps",
+                         reset_after_fills - 1, now_ps() - phase_start_ps, anchor_handshake_ps));
+        end
+        anchor_armed = 1'b0;
+      end
+    end
 
     // Own synchronizer, then the core domain seen through a second one
     if (scan_mode) begin
@@ -913,7 +1022,7 @@ module sampler_tb;
 
   // RESULT HOLD
   property result_held;
-    @(posedge clk_core) disable iff (!rst_core_n || !rst_fill_n)
+    @(posedge clk_core) disable iff (!rst_core_n || !rst_fill_n || !reset_released)
       res_valid && !res_ready |=> res_valid && $stable(res_id) && $stable(res_rgb);
   endproperty
 
