@@ -16,6 +16,7 @@ module sampler_tb;
   localparam int  DRAIN_CYCLES   = 64;
   localparam real FILL_PERIOD_NS = 1.25;
   localparam int  MACROS_PER_READ = 4;    // both slices of one depth half in both word columns
+  localparam int  FILL_RATE_BEATS = 64;   // opening tap beats of the misses run, offered back to back
 
   typedef struct packed {
     int request_base;
@@ -157,6 +158,12 @@ module sampler_tb;
   longint anchor_handshake_ps;
   longint sweep_instant_ps [$];
 
+  // FILL RATE
+  int     fill_edges;
+  int     fill_rate_first_edge;
+  int     fill_rate_last_edge;
+  int     fill_rate_beats;
+
   // TAP MACRO READS
   longint unsigned tap_reads_base;   // reads before the power-on reset ended
   longint          pixels_sent;      // pixels of the passes counted on req_issued
@@ -168,6 +175,7 @@ module sampler_tb;
   int first_valid_cycle;
   int window_first_cycle;
   int window_last_cycle;
+  int last_result_cycle;
 
   // ENDING
   logic failed = 1'b0;
@@ -393,6 +401,15 @@ module sampler_tb;
                  layout_a.result_count, layout_b);
     end else begin
       layout_b = layout_a;
+    end
+
+    if (test_name == "misses") begin
+      for (int i = 0; i < FILL_RATE_BEATS; i++) begin
+        if (fill_memory[i][257] || fill_memory[i][256] || fill_memory[i][302:279] != '0) begin
+          fail($sformatf("fill entry %0d of the fill rate window is not a tap beat offered without a wait", i));
+          return;
+        end
+      end
     end
 
     if (expected_pixels_per_kcycle != 0) begin
@@ -806,6 +823,11 @@ module sampler_tb;
     anchor_armed         = 1'b0;
     anchor_offer_ps      = -1;
     anchor_handshake_ps  = -1;
+    fill_edges           = 0;
+    fill_rate_first_edge = -1;
+    fill_rate_last_edge  = -1;
+    fill_rate_beats      = 0;
+    last_result_cycle    = -1;
 
     // The reset inputs fall a tenth of a core cycle after time zero, ahead of every
     // clock edge. A value set at time zero makes no edge in the simulator, so the
@@ -852,6 +874,7 @@ module sampler_tb;
     if (expected_latency != 0 || expected_pixels_per_kcycle != 0) begin
       $display("FIGURE taps_per_cycle %0d", taps_per_cycle);
     end
+    if (test_name == "misses") report_fill_rate();
     $display("FIGURE cycles %0d", core_cycle);
 
     if (expected_latency != 0 && latency != expected_latency) begin
@@ -866,6 +889,28 @@ module sampler_tb;
       $display("BENCH PASS");
     end
     $finish;
+  endtask
+
+  // Fill acceptance over the opening tap beats, in beats per 1000 clk_fill cycles,
+  // and the pixel rate of the whole phase, in pixels per 1000 clk_core cycles.
+  task automatic report_fill_rate();
+    int beats_per_kcycle;
+    int pixels_per_kcycle;
+    if (fill_rate_beats != FILL_RATE_BEATS || fill_rate_last_edge <= fill_rate_first_edge) begin
+      fail($sformatf("fill rate window took %0d of %0d beats", fill_rate_beats, FILL_RATE_BEATS));
+      return;
+    end
+    if (request0_cycle < 0 || last_result_cycle <= request0_cycle) begin
+      fail("no results to time the miss stream");
+      return;
+    end
+    beats_per_kcycle  = (FILL_RATE_BEATS - 1) * 1000 / (fill_rate_last_edge - fill_rate_first_edge);
+    pixels_per_kcycle = 4 * results_received * 1000 / (last_result_cycle - request0_cycle);
+    $display("fill rate: beats %0d to %0d taken in %0d clk_fill cycles, %0d results in %0d clk_core cycles",
+             0, FILL_RATE_BEATS - 1, fill_rate_last_edge - fill_rate_first_edge, results_received,
+             last_result_cycle - request0_cycle);
+    $display("FIGURE fill_beats_per_kcycle %0d", beats_per_kcycle);
+    $display("FIGURE miss_pixels_per_kcycle %0d", pixels_per_kcycle);
   endtask
 
   task automatic report_mismatch(input logic [127:0] expected);
@@ -937,6 +982,7 @@ module sampler_tb;
       end
       if (measuring && results_received == window_first_result) window_first_cycle = core_cycle;
       if (measuring && results_received == window_last_result) window_last_cycle = core_cycle;
+      if (measuring) last_result_cycle = core_cycle;
       results_received++;
     end
 
@@ -994,6 +1040,10 @@ module sampler_tb;
       assert (!$isunknown(fill_ready)) else fail("unknown value on fill_ready");
     end
 
+    fill_edges++;
+    if (fill_rate_first_edge >= 0 && fill_rate_last_edge < 0 && !fill_valid) begin
+      fail("fill_valid fell inside the fill rate window");
+    end
     if (fill_valid && fill_ready) begin
       fill_handshakes++;
       if (anchor_armed && fills_offered == reset_after_fills) begin
@@ -1004,6 +1054,11 @@ module sampler_tb;
                          reset_after_fills - 1, now_ps() - phase_start_ps, anchor_handshake_ps));
         end
         anchor_armed = 1'b0;
+      end
+      if (test_name == "misses" && measuring && fills_offered <= FILL_RATE_BEATS) begin
+        if (fills_offered == 1) fill_rate_first_edge = fill_edges;
+        if (fills_offered == FILL_RATE_BEATS) fill_rate_last_edge = fill_edges;
+        fill_rate_beats++;
       end
     end
 
