@@ -1064,7 +1064,8 @@ order with the model's.
      - a surface change with the pair in several orders
    * - ``reset_core``, ``reset_fill``, ``reset_both``
      - each reset alone and both together in mid-traffic and mid-tile, at
-       the minimum length, then a restart with a request in the first cycle
+       the minimum length, from random registers, swept across one fill
+       beat's crossing, then a restart with a request in the first cycle
    * - ``drops``
      - beats that continue no tile, ``res_drops``, ``scan_mode`` against
        both resets
@@ -1072,6 +1073,23 @@ order with the model's.
      - one partition behind the others while a table packet or a replacing
        beat 0 waits for its reads, and a tile replaced while results are
        held back
+
+Each reset run resets 12 times in the same traffic, at the minimum length.
+Phase A is replayed from a reset at the same phase of both clocks before
+each reset, so only the reset instant moves. The instants step by one
+``clk_core`` cycle from the first core edge after beat 12 of the tile in
+transfer is offered, and they span that beat's whole path through the fill
+FIFO: the handshake, the write, the write pointer's synchronizer and the pop
+in the core domain, and the read pointer's synchronizer and ``fill_ready``
+in the fill domain. The path ends 7.5 ns after the handshake, and the
+instants run from up to 2.7 ns before it to at least 8.3 ns after it. This
+gives 12 core cycles and 9 or 10 fill cycles for each of ``rst_core_n``
+alone, ``rst_fill_n`` alone and both together, 36 instants in all. After
+every reset a request is offered in the first core cycle and a fill beat in
+the first fill cycle, and the traffic that follows is checked result by
+result. The three runs start from random contents in every register and
+memory, and their power-on reset pulls only the run's own input for four
+fill cycles.
 
 The model times the hit path cycle by cycle. It does not time the fill
 clock crossing, the cycle at which ``fill_ready`` rises after a reset, the
