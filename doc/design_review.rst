@@ -86,9 +86,12 @@ commit 1bc2922).
      - Guide reads go ahead of guide writes, a tap write to the other depth
        half goes beside the row read, and a replacement waits only for the
        readers of its own slot.
-     - ``misses`` run against the model (results pass; its cycle count is
-       not compared, because the model does not time the fill crossing, so
-       the throughput part of this finding is still unmeasured)
+     - ``misses`` run against the model (results pass) and its measured
+       figures (run ``test=misses`` of the sampler's bench): 605 fill beats
+       per 1,000 fill cycles with ``fill_valid`` held high, below one a
+       cycle because the four-entry FIFO's pointer round trip takes 6 or 7
+       fill cycles, and 432 pixels per 1,000 cycles on the miss stream,
+       14% below the hit rate
    * - R8
      - The plan's own inputs give 86,900 um2 and 295 um a side, not 298 um.
        At 298 um the start utilization is 50.9%, below 52%.

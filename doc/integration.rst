@@ -121,6 +121,58 @@ A broken replacement rule makes the waiting pass stall until the tile is
 sent again. ``res_drops`` shows fill beats that continued no tile, which
 points at a fill stream that broke off or arrived out of order.
 
+Fill port rate
+--------------
+
+Each 256-bit fill beat passes a port register into a four-entry FIFO with
+Gray-coded pointers, which carries it into ``clk_core``. The FIFO had eight
+entries in the first synthesis of the top, and it was cut to four to bring
+the top's own logic under its cell budget (Elecampane-TU sampler
+specification, section Size). An entry holds 279 bits, so four more entries would cost about 1,100
+flip-flops. The ``misses`` bench run measures the rate at the port.
+
+.. list-table:: Measured in the ``misses`` run at 1.0 and 1.25 ns
+   :header-rows: 1
+
+   * - figure
+     - value
+     - conditions
+   * - fill acceptance
+     - 605 beats per 1,000 ``clk_fill`` cycles (63 beats in 104 cycles),
+       484 M beats/s
+     - ``fill_valid`` held high over two tap tiles written into free slots,
+       so the core pops every beat as soon as it is seen
+   * - pixel rate of a miss-heavy stream
+     - 432 pixels per 1,000 ``clk_core`` cycles
+     - 768 quads whose tiles are replaced under the front end's rule, against
+       500 on hits at ``TAPS`` = 2
+
+The FIFO cannot take a beat in every fill cycle, because an entry is free
+again only once its pop has crossed back. One entry's round trip is:
+
+* one fill cycle from the handshake to the write, since the beat passes the
+  port register,
+* two or three fill cycles from the write to the first fill edge after the
+  pop, which takes the write pointer's two synchronizer edges and a third
+  core edge for the pop (2 to 3 ns),
+* three fill cycles from that edge to the next handshake on the entry, for
+  the read pointer's second synchronizer edge, the ``fill_ready`` register
+  and the transfer.
+
+This gives 6 or 7 fill cycles, depending on where the core edges fall
+against the fill edges. That phase moves by 0.25 ns every fill cycle, so
+both counts are equally common. With four entries the port takes 4 beats in 6.5 cycles on average, 615 per 1,000,
+and the run measures 605. To take one beat every fill cycle, the FIFO needs
+an entry for each cycle of the round trip, 7 at these clocks, which the Gray
+pointers round up to 8 entries.
+
+At 605 a tile of 32 beats takes about 53 fill cycles (66 ns) in place of
+40. A guide beat needs two core cycles for its bank writes, so guide tiles
+are held to 625 beats per 1,000 fill cycles by the core side as well. The
+miss-heavy stream runs 14% below the hit rate. We have not separated how
+much of that comes from the fill rate and how much from passes waiting for
+tiles under the replacement rule.
+
 Pin order
 ---------
 
