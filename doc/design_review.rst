@@ -172,9 +172,13 @@ commit 1bc2922).
        that the specification states shows it at a port: the lost reset
        changes only the tap macros' address pins while their chip enable is
        low, and the depth select of a cycle without a row read, whose
-       texels no weight or sum takes.
-     - ``signoff run --only mutants`` (29 of 30 and 20 of 20 caught),
-       ``drops`` and ``lag`` runs (pass)
+       texels no weight or sum takes. At the partition, the nearest-tap
+       choice of the row sequencer survived the sampler's bench, since no
+       request makes the tap masks that show it. A second bench drives the
+       partition's own ports with every mask that its interface allows.
+     - ``signoff run --only mutants`` at the top (29 of 30 and 20 of 20
+       caught) and at the partition with its own-port bench (30 of 30 and
+       20 of 20), ``drops``, ``lag`` and ``part_nearest`` runs (pass)
    * - R15
      - At ``TAPS`` = 2 the row sequencer's ``lookup_column[0]`` is always
        0. Hierarchical synthesis keeps the module boundary, so the logic
