@@ -5,51 +5,72 @@ The sampler is delivered as the hardened top level ``sampler``, which
 contains four placed copies of the hardened partition ``filter_part``
 (``u_part0`` to ``u_part3``) and four ``fakeram_256x64`` guide macros. Each
 partition holds eight ``fakeram7_128x64`` macros, so the block holds 36
-macros. Every port is on the south edge of a square die of 321.84 um,
+macros. Every port is on the south edge of a square die of 320.22 um,
 facing the texture front end and the L2 fill path.
 
 Hand-off
 --------
 
-The Makefile builds every view below from a clean checkout with the
-installed tools.
+``make handoff`` builds every view below from a clean checkout with the
+installed tools, into ``build/handoff/filter_part`` and
+``build/handoff/sampler``. ``make signoff`` builds them on its way to the
+sign-off runs. The views handed over come from run ``release-1`` (commit
+6fd17e2), whose records are in ``runs/release.rst``. GDS, netlists
+and SPEF are built and never committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - ``filter_part``
-     - ``sampler``
+     - file
+     - for
    * - GDS
-     - yes
-     - yes, with the partitions and macros included
-   * - LEF abstract
-     - yes, ports on the east edge on M4 and M6, supply pins on M6
-     - yes, ports on the south edge, supply on the M9 straps
-   * - Liberty timing model, one for each sign-off corner
-     - yes
-     - yes
+     - ``NAME.gds``
+     - tape-out merge. The top's GDS contains the partitions and the
+       macros' cells.
    * - final netlist
-     - yes
-     - yes, with the partitions as instances
-   * - SPEF, from the flow's one set of extraction rules
-     - yes
-     - yes, for the top's own nets
-   * - SDC for ``func`` and ``shift``
-     - yes
-     - yes
-   * - pin order file
-     -
-     - yes, with the script that writes it
-   * - macro power figures used
-     - 1.5 mW for each ``fakeram7_128x64``
-     - 2.5 mW for each ``fakeram_256x64``
+     - ``NAME.v``
+     - gate-level simulation, equivalence and chip-level timing. The top's
+       netlist instantiates ``filter_part`` four times.
+   * - LEF abstract
+     - ``NAME.lef``
+     - placement and routing above the block. ``filter_part`` has its ports
+       on the east edge on M4 and M6 and its supply pins on M6. ``sampler``
+       has its ports on the south edge and its supply on the M9 straps.
+   * - Liberty timing model
+     - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - timing the block as one cell. Each corner is written in an OpenROAD
+       session of its own from the routed database and its SPEF, from an
+       SDC without driving cells.
+   * - SPEF
+     - ``NAME.spef``
+     - the routed block's parasitics for chip-level timing. The kit has one
+       set of extraction rules, so one SPEF serves every corner. The top's
+       SPEF holds its own nets, and the partitions' come from their own.
+   * - SDC
+     - ``func.sdc``, ``shift.sdc``
+     - the constraints of the two modes, as the block was closed
+   * - pin order
+     - ``pin_order.txt`` (``sampler`` only)
+     - the front end's side of the south edge. ``flow/sampler/pin_order.py``
+       writes it from the port list, and the top's pin placement reads it.
+
+Power and IR analysis use 1.5 mW for each ``fakeram7_128x64`` and 2.5 mW
+for each ``fakeram_256x64``. On the ``workload`` run, sign-off gives
+24.56 mW for a partition and 124.7 mW for the whole sampler with
+its partitions (run ``release-1``).
 
 Each level is handed over with its sign-off verdict. A level without
 SIGNOFF PASS is handed over from its best routed database and marked as not
 signed off, with its open items and their figures. No netlist names the
 withdrawn ``fakeram_256x128``, which the flow removes from its copy of the
 platform.
+
+The Liberty models and every timing figure of the SRAM read paths rest on
+the typical-only fakeram views, and the top's own timing rests on the
+partitions' abstracts, so these figures are estimates. Flat timing across
+the hierarchy, which reads both netlists and their SPEF, stands in for the
+abstracts.
 
 Clocks and resets at the boundary
 ---------------------------------
@@ -186,7 +207,7 @@ ascending order.
 * The result link, east of centre.
 * Scan outputs at the east end.
 
-The 521 ports take about 50 um of the 321.84 um edge at every second M5
+The 521 ports take about 50 um of the 320.22 um edge at every second M5
 track, so the groups sit under the logic that they feed.
 
 Power and bumps
@@ -213,7 +234,7 @@ Power and IR analysis assume 1.5 mW for each ``fakeram7_128x64`` and
 of each macro's Liberty without internal power, written by
 ``scripts/macro_power_views.py``, so these figures are not counted twice.
 The power of each level comes from sign-off's power run on the ``workload``
-bench activity. It gave 24.6 mW for a partition (run ``route-4``).
+bench activity (section Hand-off).
 
 Estimates
 ---------

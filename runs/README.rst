@@ -278,10 +278,33 @@ routing.
      - 0
      - 35,329
      - 5,109
+   * - release-1
+     - ``filter_part``, ``make signoff`` from an empty build folder at
+       commit 6fd17e2
+     - finish, ECO (11 hold swaps), ``signoff run --release`` PASS
+     - +12.3
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 26,891
+     - 3,573
+   * - release-1
+     - ``sampler``, the same run
+     - finish, ECO (97 hold swaps), ``signoff run --release`` PASS; flat
+       timing and every own check pass
+     - +30.6
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 35,329
+     - 5,109
 
 The records of these runs are in ``first_synthesis.rst``,
-``first_placement.rst``, ``partition_route.rst`` and ``top_route.rst``. The
+``first_placement.rst``, ``partition_route.rst``, ``top_route.rst`` and ``release.rst``. The
 pictures ``filter_part_placed.png`` and ``sampler_placed.png`` are of
 ``place-2`` and ``place-top-2``, and ``filter_part_routed.png`` and
-``sampler_routed.png`` of ``route-7`` and ``top-route-8``. The figures of
+``sampler_routed.png`` of ``release-1``, which drew them the same as
+``route-7`` and ``top-route-8``. The figures of
 each full ``signoff run`` are in ``signoff.csv``, which the command writes.
