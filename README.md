@@ -29,8 +29,8 @@ folder at commit 6fd17e2, under the release bars (`runs/release.rst`).
   across the hierarchy, check-targets, the four-state reset simulation, the
   scan shift simulation of every chain, the floorplan and scan check of
   both routed databases and the withdrawn-shape check pass.
-- Open: the items at the end of this file. None of them is a miss against
-  a target.
+- Open: the items at the end of this file. None of them fails a check or a
+  locked limit, but the top's own logic is about twice its estimate.
 
 ## Targets and measured results
 
