@@ -21,7 +21,8 @@ CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 MASK64 = (1 << 64) - 1
 HALF = 0x8000
 ONE = 0x10000
-RESET_REPEATS = 12
+# Beats behind the reset sweep's anchor, as many as the deepest fill FIFO.
+SWEEP_FOLLOW_BEATS = 8
 
 READY_ALWAYS = 0
 READY_HALF = 1
@@ -363,7 +364,8 @@ class Run:
     restart: Phase = None
     reset: int = RESET_NONE
     reset_fills: int = 0
-    repeats: int = 0
+    follow: int = 0
+    miss_results: int = 0
     window: tuple = (0, 0)
     figures: dict = field(default_factory=dict)
 
@@ -399,8 +401,22 @@ def workload(taps):
     return run
 
 
+# Each window is two tap tiles offered back to back, opened at a given phase of
+# clk_fill against clk_core once the FIFO has drained.
+@dataclass
+class WindowBeat(FillEntry):
+    opens: bool = False
+    closes: bool = False
+    replacing: bool = False
+    phase: int = 0
+    results_before: int = 0
+
+
+WINDOW_DRAIN = 32
+
+
 def misses():
-    surface = Surface(23)
+    surfaces = [Surface(23), Surface(31)]
     stream = Stream()
     stream.tables(spline_phase_table(), parabolic_range_table(24))
     stream.descriptor(700, 400, 0x6000, HALF)
@@ -408,14 +424,63 @@ def misses():
         for y in range(124, 132, 2):
             for x in range(16 * block, 16 * block + 16, 2):
                 stream.quad(x, y)
+    miss_results = len(stream.requests) - sum(entry.config for entry in stream.requests)
 
-    # Most tiles are released only a few passes before they are needed.
-    def shape(send):
+    # Fill rate windows, after an invalidate. Texels follow pixels along x, so every
+    # guide tile lies over two tap tiles. The first quad over a guide tile straddles
+    # both, and the tiles go as tap, tap, guide. The first half fills the eight tap
+    # slots and the second half replaces them.
+    stream.invalidate()
+    stream.descriptor(256, 128, ONE, HALF)
+    for left in (0, 2):
+        for tile_y in range(2):
+            for guide_x in (left, left + 1):
+                for x, y in ((15, 14), (4, 4), (24, 26), (10, 20)):
+                    stream.quad(32 * guide_x + x, 32 * tile_y + y)
+
+    sends = plan_tiles(stream.requests)
+    marker = next(n for n, send in enumerate(sends) if isinstance(send, MarkerSend))
+
+    # Most miss tiles are released only a few passes before they are needed.
+    for send in sends[:marker]:
         if send.first_pass >= 40:
             send.after_issued = max(send.after_issued, send.first_pass - 6)
+    fills = expand_sends(sends[:marker + 1], surfaces)
 
-    fills = planned_fills(stream.requests, [surface], shape)
-    return Run("misses", Phase(stream.requests, fills, [surface]))
+    windows = sends[marker + 1:]
+    order = [(send.guide, send.tile_x, send.tile_y) for send in windows]
+    expected = []
+    for left in (0, 2):
+        for tile_y in range(2):
+            for guide_x in (left, left + 1):
+                expected += [(False, 2 * guide_x, tile_y), (False, 2 * guide_x + 1, tile_y), (True, guide_x, tile_y)]
+    if order != expected:
+        raise ModelError("misses: the window tiles are not planned as tap, tap, guide: %s" % order)
+
+    # Every request is a quad, so a pass count is also a result count.
+    window = 0
+    for index, send in enumerate(windows):
+        if send.guide:
+            fills += tile_entries(surfaces[1], True, send.tile_x, send.tile_y, after_issued=send.after_issued)
+            continue
+        opens = index == 0 or windows[index - 1].guide
+        if opens:
+            readers = max(send.after_issued, miss_results)
+        elif send.after_issued > readers:
+            raise ModelError("misses: tile (%d, %d) would wait inside its window" % (send.tile_x, send.tile_y))
+        for beat in range(32):
+            first = opens and beat == 0
+            fills.append(WindowBeat(tap_beat(surfaces[1], send.tile_x, send.tile_y, beat), False, False, send.tile_x,
+                                    send.tile_y, beat, WINDOW_DRAIN if first else 0,
+                                    send.after_issued if first else 0, opens=first, closes=not opens and beat == 31,
+                                    replacing=send.tile_x >= 4, phase=window % 4,
+                                    results_before=readers if first else 0))
+        if not opens:
+            window += 1
+
+    run = Run("misses", Phase(stream.requests, fills, surfaces))
+    run.miss_results = miss_results
+    return run
 
 
 def config():
@@ -751,7 +816,7 @@ def reset_run(name, kind, target_guide):
 
     restart = Phase(second.requests, strays + resend, [surface])
     return Run(name, Phase(first.requests, fills, [surface]), restart=restart, reset=kind, reset_fills=cut,
-               repeats=RESET_REPEATS)
+               follow=SWEEP_FOLLOW_BEATS)
 
 
 def drops():
@@ -1060,6 +1125,9 @@ def fill_line(entry):
     word = (entry.data | int(entry.flush) << 256 | int(entry.guide) << 257 | entry.tile_x << 258
             | entry.tile_y << 266 | entry.beat << 274 | entry.gap << 279 | entry.after_issued << 287
             | int(entry.release) << 303)
+    if isinstance(entry, WindowBeat):
+        word |= (int(entry.opens) << 304 | int(entry.closes) << 305 | int(entry.replacing) << 306 | entry.phase << 307
+                 | entry.results_before << 309)
     return "%080x" % word
 
 
@@ -1090,12 +1158,13 @@ def run_files(run, taps):
     phase = run.phase
     lengths = [len(phase.requests), len(phase.fills), len(phase.results),
                run.figures.get("latency", 0), run.figures.get("throughput", 0), taps,
-               run.window[0], run.window[1], run.ready, run.reset, run.reset_fills, run.repeats]
+               run.window[0], run.window[1], run.ready, run.reset, run.reset_fills, run.follow,
+               run.miss_results]
     files = phase_files(run.name, phase, lengths)
     if run.restart is not None:
         restart = run.restart
         lengths = [len(restart.requests), len(restart.fills), len(restart.results), 0, 0, taps, 0, 0,
-                   run.ready, RESET_NONE, 0, 0]
+                   run.ready, RESET_NONE, 0, 0, 0]
         files.update(phase_files(run.name + "_b", restart, lengths))
     return files
 
@@ -1147,9 +1216,8 @@ def summary(runs):
                          % (name, len(phase.requests), len(phase.fills), len(phase.results), phase.cycles, phase.drops,
                             counts["clamp"], counts["rounded to 255"], counts["uniform 255"], counts["uniform 254"]))
         if run.reset:
-            estimate = run.repeats * (run.figures["cut"] + 24 + run.restart.cycles)
-            lines.append("%-13s reset at about cycle %d, about %d cycles over %d repeats"
-                         % ("", run.figures["cut"], estimate, run.repeats))
+            lines.append("%-13s reset sweep from about cycle %d, about %d cycles a repetition"
+                         % ("", run.figures["cut"], run.figures["cut"] + 24 + run.restart.cycles))
     lines.append("clamp taken on %d channels, inexact quotients rounded to 255 on %d, footprints of 255 on %d "
                  "and of 254 on %d" % (total["clamp"], total["rounded to 255"], total["uniform 255"],
                                        total["uniform 254"]))

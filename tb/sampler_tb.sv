@@ -7,7 +7,7 @@ module sampler_tb;
   localparam int REQUEST_DEPTH = 32768;
   localparam int FILL_DEPTH    = 32768;
   localparam int RESULT_DEPTH  = 32768;
-  localparam int LENGTH_WORDS  = 12;
+  localparam int LENGTH_WORDS  = 13;
 
   // RUN LIMITS
   localparam int  RESET_CYCLES   = 4;     // minimum reset length in each clock
@@ -16,7 +16,7 @@ module sampler_tb;
   localparam int  DRAIN_CYCLES   = 64;
   localparam real FILL_PERIOD_NS = 1.25;
   localparam int  MACROS_PER_READ = 4;    // both slices of one depth half in both word columns
-  localparam int  FILL_RATE_BEATS = 64;   // opening tap beats of the misses run, offered back to back
+  localparam int  SWEEP_LIMIT    = 48;    // repetitions of a reset run
 
   typedef struct packed {
     int request_base;
@@ -106,6 +106,8 @@ module sampler_tb;
   int          ready_pattern;
   logic [1:0]  reset_kind;
   int          reset_after_fills;
+  int          follow_beats;         // beats after the anchor that end the reset sweep
+  int          miss_results;         // results of the miss stream, timed for the pixel rate
   int          reset_repetitions;
   logic        random_start;
   logic [63:0] start_pattern;        // no initial value, so it shows how registers start
@@ -156,13 +158,21 @@ module sampler_tb;
   logic   anchor_armed;           // the next handshake of the anchor entry is timed
   longint anchor_offer_ps;        // from the start of phase A, equal in every repetition
   longint anchor_handshake_ps;
+  logic   follow_armed;
+  longint follow_handshake_ps;    // the beat that ends the sweep
+  int     sweep_edges [$];        // core edges after the phase start, for repetitions 1 on
   longint sweep_instant_ps [$];
 
   // FILL RATE
-  int     fill_edges;
-  int     fill_rate_first_edge;
-  int     fill_rate_last_edge;
-  int     fill_rate_beats;
+  int         fill_edges;
+  logic [4:0] offered_window;     // opens, closes, replacing, phase of the beat on offer
+  int         windows_expected;
+  logic       window_open;
+  int         window_start_edge;
+  int         window_beats;
+  logic [7:0] window_tile_x;
+  logic [7:0] window_tile_y;
+  int         window_rates [$];
 
   // TAP MACRO READS
   longint unsigned tap_reads_base;   // reads before the power-on reset ended
@@ -175,7 +185,7 @@ module sampler_tb;
   int first_valid_cycle;
   int window_first_cycle;
   int window_last_cycle;
-  int last_result_cycle;
+  int miss_last_cycle;
 
   // ENDING
   logic failed = 1'b0;
@@ -394,7 +404,9 @@ module sampler_tb;
     ready_pattern              = int'(lengths[8]);
     reset_kind                 = lengths[9][1:0];
     reset_after_fills          = int'(lengths[10]);
-    reset_repetitions          = reset_kind == 2'd0 ? 0 : (lengths[11] == 0 ? 1 : int'(lengths[11]));
+    follow_beats               = int'(lengths[11]);
+    miss_results               = int'(lengths[12]);
+    reset_repetitions          = reset_kind == 2'd0 ? 0 : 1;
 
     if (reset_kind != 2'd0) begin
       load_phase({test_name, "_b"}, layout_a.request_count, layout_a.fill_count,
@@ -403,13 +415,9 @@ module sampler_tb;
       layout_b = layout_a;
     end
 
-    if (test_name == "misses") begin
-      for (int i = 0; i < FILL_RATE_BEATS; i++) begin
-        if (fill_memory[i][257] || fill_memory[i][256] || fill_memory[i][302:279] != '0) begin
-          fail($sformatf("fill entry %0d of the fill rate window is not a tap beat offered without a wait", i));
-          return;
-        end
-      end
+    windows_expected = 0;
+    for (int i = 0; i < layout_a.fill_count; i++) begin
+      if (fill_memory[layout_a.fill_base + i][304]) windows_expected++;
     end
 
     if (expected_pixels_per_kcycle != 0) begin
@@ -430,7 +438,7 @@ module sampler_tb;
     ready_random  = scramble(32'(seed) ^ 32'h9e3779b9);
     ready_high    = 1'b1;
     ready_left    = 0;
-    cycle_limit   = 20000 + 16 * (reset_repetitions + 1) *
+    cycle_limit   = 20000 + 16 * (reset_kind == 2'd0 ? 1 : SWEEP_LIMIT + 1) *
                     (layout_a.request_count + layout_a.fill_count + layout_b.request_count + layout_b.fill_count);
 
     common_period_ps = least_common_multiple(longint'(core_period_ns * 1000.0), longint'(FILL_PERIOD_NS * 1000.0));
@@ -440,9 +448,9 @@ module sampler_tb;
     $display("phase A: %0d requests, %0d fill beats, %0d results", layout_a.request_count,
              layout_a.fill_count, layout_a.result_count);
     if (reset_kind != 2'd0) begin
-      $display("phase B: %0d requests, %0d fill beats, %0d results, reset kind %0d after %0d beats, %0d times",
+      $display("phase B: %0d requests, %0d fill beats, %0d results, reset kind %0d around fill entry %0d and the %0d behind it",
                layout_b.request_count, layout_b.fill_count, layout_b.result_count, reset_kind,
-               reset_after_fills, reset_repetitions);
+               reset_after_fills - 1, follow_beats);
     end
     if (random_start) begin
       $display("random start, pattern 0x%016h", start_pattern);
@@ -550,6 +558,15 @@ module sampler_tb;
         if (phase != phase_number) return;
       end
 
+      // A fill rate window opens once the FIFO has drained and the readers of the slots
+      // that it replaces have returned their results, at its phase of the two clocks.
+      if (entry[304]) begin
+        while (results_received < int'(entry[319:309]) || (fill_edges + 1) % 4 != int'(entry[308:307])) begin
+          @(negedge clk_fill);
+          if (phase != phase_number) return;
+        end
+      end
+
       fill_data   = entry[255:0];
       fill_flush  = entry[256];
       fill_guide  = entry[257];
@@ -557,7 +574,9 @@ module sampler_tb;
       fill_tile_y = entry[273:266];
       fill_beat   = entry[278:274];
       fill_valid  = 1'b1;
+      offered_window = entry[308:304];
       fills_offered++;
+      if (anchor_armed && fills_offered == reset_after_fills) check_anchor_offer();
       target = fill_handshakes + 1;
       do begin
         @(negedge clk_fill);
@@ -597,6 +616,7 @@ module sampler_tb;
   task automatic pulse_reset(input logic [1:0] kind);
     phase_number++;
     anchor_armed = 1'b0;
+    follow_armed = 1'b0;
     req_valid  = 1'b0;
     fill_valid = 1'b0;
     if (kind[0]) rst_core_n = 1'b0;
@@ -606,30 +626,81 @@ module sampler_tb;
     rst_fill_n = 1'b1;
   endtask
 
-  // Repetition r resets r core cycles after the first core edge that follows the
-  // offer of the anchor entry, so the instants step through its whole path.
+  // Repetition 0 resets at the last instant of the sweep, once the anchor entry and the
+  // follow_beats behind it have been taken. No FIFO of up to that depth can take the last
+  // of them before the anchor's entry is free again, so its round trip ends there. The
+  // other repetitions step one core cycle at a time from a fill cycle before the anchor's
+  // handshake to that instant.
   task automatic wait_reset_instant(input int repetition);
     int     trigger;
-    longint offer_ps;
+    int     edges;
+    int     first;
+    int     target;
+    longint core_ps;
+    longint fill_ps;
+    longint edge_ps;
+    longint end_ps;
+
+    core_ps = longint'(core_period_ns * 1000.0);
+    fill_ps = longint'(FILL_PERIOD_NS * 1000.0);
     trigger = reset_after_fills < current.fill_count ? reset_after_fills : current.fill_count;
     anchor_armed = 1'b1;
-    while (fills_offered < trigger) @(posedge clk_core);
+    edges = 0;
 
-    offer_ps = now_ps() - phase_start_ps;
-    if (anchor_offer_ps < 0) begin
-      anchor_offer_ps = offer_ps;
-    end else if (offer_ps != anchor_offer_ps) begin
-      fail($sformatf("fill entry %0d offered %0d ps into the phase, earlier repetitions %0d ps", trigger - 1, offer_ps,
-                     anchor_offer_ps));
+    if (repetition == 0) begin
+      follow_armed = 1'b1;
+      while (follow_handshake_ps < 0) begin
+        @(posedge clk_core);
+        edges++;
+      end
+      if (anchor_handshake_ps < 0) begin
+        fail($sformatf("fill entry %0d was not taken before the beats behind it", trigger - 1));
+        return;
+      end
+
+      // Instant of edge e: edge_ps + (e - edges) * core_ps + core_ps / 4
+      edge_ps = now_ps() - phase_start_ps;
+      end_ps  = anchor_handshake_ps + 4 * fill_ps + 3 * core_ps;
+      if (follow_handshake_ps > end_ps) end_ps = follow_handshake_ps;
+      target = edges;
+      while (edge_ps + (target - edges) * core_ps + core_ps / 4 < end_ps) target++;
+      first = edges;
+      while (edge_ps + (first - edges) * core_ps + core_ps / 4 > anchor_handshake_ps - fill_ps) first--;
+      if (first < 1) begin
+        fail("the reset sweep would start before the phase");
+        return;
+      end
+      for (int e = first; e < target; e++) sweep_edges.push_back(e);
+      reset_repetitions = 1 + sweep_edges.size();
+      if (reset_repetitions > SWEEP_LIMIT) begin
+        fail($sformatf("the reset sweep needs %0d repetitions, at most %0d", reset_repetitions, SWEEP_LIMIT));
+        return;
+      end
+    end else begin
+      target = sweep_edges[repetition - 1];
     end
 
-    repeat (repetition) @(posedge clk_core);
+    while (edges < target) begin
+      @(posedge clk_core);
+      edges++;
+    end
     #(core_period_ns / 4.0);
     sweep_instant_ps.push_back(now_ps() - phase_start_ps);
   endtask
 
-  // The path ends once the read pointer of the pop is back in the fill domain and
-  // fill_ready can follow: the write one fill edge after the handshake, two
+  task automatic check_anchor_offer();
+    longint offer_ps;
+    offer_ps = now_ps() - phase_start_ps;
+    if (anchor_offer_ps < 0) begin
+      anchor_offer_ps = offer_ps;
+    end else if (offer_ps != anchor_offer_ps) begin
+      fail($sformatf("fill entry %0d offered %0d ps into the phase, earlier repetitions %0d ps", reset_after_fills - 1,
+                     offer_ps, anchor_offer_ps));
+    end
+  endtask
+
+  // The sweep must start before the anchor's handshake and reach the end of its
+  // round trip, at least the write one fill edge after the handshake, two
   // synchronizer edges and the pop in the core, then two synchronizer edges and
   // the ready register in the fill domain.
   task automatic check_sweep();
@@ -642,10 +713,12 @@ module sampler_tb;
     int     index;
     int     covered [int];
 
-    if (anchor_handshake_ps < 0) begin
-      fail($sformatf("no repetition took fill entry %0d before its reset", reset_after_fills - 1));
+    if (anchor_handshake_ps < 0 || follow_handshake_ps < 0) begin
+      fail($sformatf("no repetition took fill entry %0d and the %0d behind it before its reset", reset_after_fills - 1,
+                     follow_beats));
       return;
     end
+    sweep_instant_ps.sort();
     fill_ps  = longint'(FILL_PERIOD_NS * 1000.0);
     path_ps  = 4 * fill_ps + 3 * longint'(core_period_ns * 1000.0);
     first_ps = sweep_instant_ps[0] - anchor_handshake_ps;
@@ -662,13 +735,16 @@ module sampler_tb;
       if (!covered.exists(k)) fail($sformatf("no reset in fill cycle %0d of the sweep", k));
     end
 
-    $display("reset sweep: %0d instants from %0d to %0d ps around the handshake of fill entry %0d, %0d core cycles, fill cycles %0d to %0d",
-             sweep_instant_ps.size(), first_ps, last_ps, reset_after_fills - 1, sweep_instant_ps.size(), fill_first,
-             fill_last);
+    $display("reset sweep: %0d instants from %0d to %0d ps around the handshake of fill entry %0d, fill cycles %0d to %0d, entry %0d taken at %0d ps",
+             sweep_instant_ps.size(), first_ps, last_ps, reset_after_fills - 1, fill_first, fill_last,
+             reset_after_fills - 1 + follow_beats, follow_handshake_ps - anchor_handshake_ps);
     if (first_ps >= 0) fail("the reset sweep starts after the anchor beat is taken");
     if (last_ps < path_ps) begin
       fail($sformatf("the reset sweep ends %0d ps after the anchor handshake, before its path ends at %0d ps", last_ps,
                      path_ps));
+    end
+    if (sweep_instant_ps[$] < follow_handshake_ps) begin
+      fail($sformatf("the reset sweep ends before fill entry %0d is taken", reset_after_fills - 1 + follow_beats));
     end
   endtask
 
@@ -720,10 +796,10 @@ module sampler_tb;
     end
     reset_released = 1'b1;
     tap_reads_base = fakeram7_128x64_activity::reads;
-    start_phase(layout_a, reset_repetitions > 1 ? "phase A1" : "phase A", 1'b1);
+    start_phase(layout_a, reset_kind != 2'd0 ? "phase A1" : "phase A", 1'b1);
 
     // Every repetition replays phase A from reset at the same clock phases, so that only the
-    // reset instant moves against the traffic.
+    // reset instant moves against the traffic. Repetition 0 sets how many follow.
     for (int r = 0; r < reset_repetitions; r++) begin
       if (r > 0) begin
         wait_common_phase();
@@ -735,7 +811,7 @@ module sampler_tb;
       $display("reset %0d in %s at core cycle %0d, %0d into the phase, after %0d results", r + 1, phase_label,
                core_cycle, core_cycle - phase_start_cycle, results_received);
       pulse_reset(reset_kind);
-      start_phase(layout_b, reset_repetitions > 1 ? $sformatf("phase B%0d", r + 1) : "phase B", 1'b0);
+      start_phase(layout_b, $sformatf("phase B%0d", r + 1), 1'b0);
 
       if (r < reset_repetitions - 1) begin
         wait_phase_complete();
@@ -822,12 +898,13 @@ module sampler_tb;
     holding              = 1'b0;
     anchor_armed         = 1'b0;
     anchor_offer_ps      = -1;
+    follow_armed         = 1'b0;
+    follow_handshake_ps  = -1;
     anchor_handshake_ps  = -1;
     fill_edges           = 0;
-    fill_rate_first_edge = -1;
-    fill_rate_last_edge  = -1;
-    fill_rate_beats      = 0;
-    last_result_cycle    = -1;
+    offered_window       = '0;
+    window_open          = 1'b0;
+    miss_last_cycle      = -1;
 
     // The reset inputs fall a tenth of a core cycle after time zero, ahead of every
     // clock edge. A value set at time zero makes no edge in the simulator, so the
@@ -874,7 +951,8 @@ module sampler_tb;
     if (expected_latency != 0 || expected_pixels_per_kcycle != 0) begin
       $display("FIGURE taps_per_cycle %0d", taps_per_cycle);
     end
-    if (test_name == "misses") report_fill_rate();
+    if (miss_results != 0) report_miss_rate();
+    if (windows_expected != 0) report_fill_rate();
     $display("FIGURE cycles %0d", core_cycle);
 
     if (expected_latency != 0 && latency != expected_latency) begin
@@ -891,25 +969,38 @@ module sampler_tb;
     $finish;
   endtask
 
-  // Fill acceptance over the opening tap beats, in beats per 1000 clk_fill cycles,
-  // and the pixel rate of the whole phase, in pixels per 1000 clk_core cycles.
+  // Beats per 1000 clk_fill cycles from the first handshake of a window to its last
+  task automatic report_fill_window();
+    int    rate;
+    string slots;
+    slots = offered_window[2] ? "valid" : "free";
+    rate = (window_beats - 1) * 1000 / (fill_edges - window_start_edge);
+    window_rates.push_back(rate);
+    $display("fill window %0d: tap tiles (%0d,%0d) and (%0d,%0d) into %s slots, first beat at fill edge %0d mod 4, %0d beats in %0d clk_fill cycles, %0d per 1000",
+             window_rates.size(), window_tile_x, window_tile_y, fill_tile_x, fill_tile_y,
+             slots, window_start_edge % 4, window_beats, fill_edges - window_start_edge,
+             rate);
+  endtask
+
   task automatic report_fill_rate();
-    int beats_per_kcycle;
-    int pixels_per_kcycle;
-    if (fill_rate_beats != FILL_RATE_BEATS || fill_rate_last_edge <= fill_rate_first_edge) begin
-      fail($sformatf("fill rate window took %0d of %0d beats", fill_rate_beats, FILL_RATE_BEATS));
+    int lowest;
+    if (window_rates.size() != windows_expected) begin
+      fail($sformatf("%0d of %0d fill rate windows measured", window_rates.size(), windows_expected));
       return;
     end
-    if (request0_cycle < 0 || last_result_cycle <= request0_cycle) begin
+    lowest = window_rates.min()[0];
+    $display("FIGURE fill_beats_per_kcycle %0d", lowest);
+  endtask
+
+  // Pixels per 1000 clk_core cycles from the first request to the miss stream's last result
+  task automatic report_miss_rate();
+    int pixels_per_kcycle;
+    if (request0_cycle < 0 || miss_last_cycle <= request0_cycle) begin
       fail("no results to time the miss stream");
       return;
     end
-    beats_per_kcycle  = (FILL_RATE_BEATS - 1) * 1000 / (fill_rate_last_edge - fill_rate_first_edge);
-    pixels_per_kcycle = 4 * results_received * 1000 / (last_result_cycle - request0_cycle);
-    $display("fill rate: beats %0d to %0d taken in %0d clk_fill cycles, %0d results in %0d clk_core cycles",
-             0, FILL_RATE_BEATS - 1, fill_rate_last_edge - fill_rate_first_edge, results_received,
-             last_result_cycle - request0_cycle);
-    $display("FIGURE fill_beats_per_kcycle %0d", beats_per_kcycle);
+    pixels_per_kcycle = 4 * miss_results * 1000 / (miss_last_cycle - request0_cycle);
+    $display("miss stream: %0d results in %0d clk_core cycles", miss_results, miss_last_cycle - request0_cycle);
     $display("FIGURE miss_pixels_per_kcycle %0d", pixels_per_kcycle);
   endtask
 
@@ -982,7 +1073,7 @@ module sampler_tb;
       end
       if (measuring && results_received == window_first_result) window_first_cycle = core_cycle;
       if (measuring && results_received == window_last_result) window_last_cycle = core_cycle;
-      if (measuring) last_result_cycle = core_cycle;
+      if (measuring && results_received == miss_results - 1) miss_last_cycle = core_cycle;
       results_received++;
     end
 
@@ -1041,9 +1132,7 @@ module sampler_tb;
     end
 
     fill_edges++;
-    if (fill_rate_first_edge >= 0 && fill_rate_last_edge < 0 && !fill_valid) begin
-      fail("fill_valid fell inside the fill rate window");
-    end
+    if (window_open && !fill_valid) fail("fill_valid fell inside a fill rate window");
     if (fill_valid && fill_ready) begin
       fill_handshakes++;
       if (anchor_armed && fills_offered == reset_after_fills) begin
@@ -1055,10 +1144,21 @@ module sampler_tb;
         end
         anchor_armed = 1'b0;
       end
-      if (test_name == "misses" && measuring && fills_offered <= FILL_RATE_BEATS) begin
-        if (fills_offered == 1) fill_rate_first_edge = fill_edges;
-        if (fills_offered == FILL_RATE_BEATS) fill_rate_last_edge = fill_edges;
-        fill_rate_beats++;
+      if (follow_armed && (fills_offered == reset_after_fills + follow_beats || fills_offered == current.fill_count)) begin
+        follow_handshake_ps = now_ps() - phase_start_ps;
+        follow_armed        = 1'b0;
+      end
+      if (measuring && offered_window[0]) begin
+        window_open       = 1'b1;
+        window_start_edge = fill_edges;
+        window_beats      = 0;
+        window_tile_x     = fill_tile_x;
+        window_tile_y     = fill_tile_y;
+      end
+      if (window_open) window_beats++;
+      if (window_open && offered_window[1]) begin
+        window_open = 1'b0;
+        report_fill_window();
       end
     end
 
