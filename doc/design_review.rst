@@ -3,11 +3,12 @@ Sampler design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. They worked concrete cases through it and
-recomputed its budgets. Findings R1 to R9 come from that review. R10 to R12
+recomputed its budgets. Findings R1 to R9 come from that review. R13 to R15
 come from a second reading of the specification that grew out of the plan.
-The specification carries every fix below.
+The specification carries every fix below. R10 to R12 come from a review of
+the release 1.1 change, the depth of the fill FIFO, and are listed last.
 
-R15 to R21 come from the first runs through routing and sign-off. The bench
+R18 to R24 come from the first runs through routing and sign-off. The bench
 runs all pass on the RTL at ``TAPS`` = 2 (``signoff run`` of both levels at
 commit 1bc2922).
 
@@ -112,7 +113,7 @@ commit 1bc2922).
      - power and IR checks of ``signoff run`` at both levels, with the
        copies written by ``scripts/macro_power_views.py`` (pass: 24.6 mW a
        partition in ``route-4``, 125 mW for the top in ``top-route-1``)
-   * - R10
+   * - R13
      - A request that is not a 2x2 quad issues as four passes, and the
        front end could not see when each pass issued. Under result
        back-pressure it could replace a tile that a later pass of the same
@@ -123,7 +124,7 @@ commit 1bc2922).
        pass that needs it.
      - ``backpressure`` run, with pixel 0 at (8,8) and pixel 1 at (72,8) at
        scale 1.0 (passes)
-   * - R11
+   * - R14
      - A reset of one domain alone could lose one half of an invalidate pair
        or whole tiles that the other side had accepted, and the sampler then
        waited for them without end.
@@ -131,14 +132,14 @@ commit 1bc2922).
      - A reset of either domain resets the whole sampler, and the front end
        restarts both streams.
      - ``reset_core``, ``reset_fill`` and ``reset_both`` runs (all pass)
-   * - R12
+   * - R15
      - The top's IR analysis had no stated current for the four partitions.
      - medium
      - Each hardened partition counts in the top's power and IR with its own
        signed-off power, which sign-off requires before it analyses the top.
      - power and IR checks of ``signoff run`` on ``sampler`` (pass in
        ``top-route-1``, with the partition's own run of ``route-4``)
-   * - R13
+   * - R16
      - The first synthesis of the top's own logic gave 55,505 cells, over the
        sign-off bar of 48,000. Eight scale multipliers, an eight-entry fill
        FIFO in flip-flops and queue entries of four whole pixels made most
@@ -149,7 +150,7 @@ commit 1bc2922).
        entries are compact. The architecture changes only in the timing of
        non-quad requests and the FIFO depth.
      - run ``synth-top-2`` (28,314 cells) and all bench runs
-   * - R14
+   * - R17
      - Mutation found weaknesses of the bench. After a first round of
        tests, five of 30 mutants still survived: a busy-slot bit of the
        issue queue stuck at 1, partition 0's ``rd_done`` stuck at 1, a lost
@@ -179,7 +180,7 @@ commit 1bc2922).
      - ``signoff run --only mutants`` at the top (29 of 30 and 20 of 20
        caught) and at the partition with its own-port bench (30 of 30 and
        20 of 20), ``drops``, ``lag`` and ``part_nearest`` runs (pass)
-   * - R15
+   * - R18
      - At ``TAPS`` = 2 the row sequencer's ``lookup_column[0]`` is always
        0. Hierarchical synthesis keeps the module boundary, so the logic
        behind it in the phase table and the lanes stays, and one tie cell
@@ -193,7 +194,7 @@ commit 1bc2922).
        34.2% after).
      - ``signoff run`` of ``filter_part`` (electrical), runs ``route-4`` and
        ``route-5``
-   * - R16
+   * - R19
      - The partition's origin ports carry the full 13-bit texel coordinate,
        and only the bits of the tap cache address are read. ``signoff run``
        finds 15 unread inputs, and the top drives them from spine registers.
@@ -202,7 +203,7 @@ commit 1bc2922).
        levels, from the issue unit's stage 6 register on.
      - ``signoff run`` of ``filter_part`` (structure) on ``route-4`` (fail)
        and ``route-5``
-   * - R17
+   * - R20
      - Stacked tap macros that abut leave the M4 wire into the lower read
        pin of the upper macro too close to the obstruction of the macro
        below, six router markers that no iteration removed.
@@ -212,7 +213,7 @@ commit 1bc2922).
        0.24 um, so the gap is rounded up to 0.288 um, and the floorplan
        check fails a gap below one row (seen failing on ``route-6``).
      - runs ``route-1`` (6 markers), ``route-2`` (none) and ``route-7``
-   * - R18
+   * - R21
      - The global route estimate read setup up to 75 ps better than
        extraction on the partition's range lookups (``route-2``: +6 ps
        estimated, -68.9 ps extracted), and hold at the top's guide macros
@@ -224,7 +225,7 @@ commit 1bc2922).
        took in nearly every scan input and was stopped.
      - ECO on ``route-2`` (+31.2 ps after 29 swaps), runs ``route-4``,
        ``top-route-1`` (hold -3.7 ps) and ``top-route-2`` (stopped)
-   * - R19
+   * - R22
      - The top's floorplan stage was redone only when the top's netlist or
        its settings changed, while the database carries the partition's
        LEF from synthesis on. A partition run that moved its pins by 64 nm
@@ -236,7 +237,7 @@ commit 1bc2922).
        partition's LEF, so a new LEF rebuilds the top from the floorplan on.
      - ``signoff run`` of ``sampler`` (lvs, macros) on ``top-route-1`` and
        ``top-route-3`` (fail) and on the rebuilt top
-   * - R20
+   * - R23
      - The partition's reset comes from a spine register without a reset.
        When the top's netlist starts at all ones, that register can read
        released at the first clock edge while the partition's pixel queue
@@ -250,7 +251,7 @@ commit 1bc2922).
        that change alone passed.
      - ``signoff run`` of ``sampler`` (gatesim) on ``top-route-1`` (fail) and
        on the rebuilt top
-   * - R21
+   * - R24
      - The top's scan stitch found each chain's end by walking back from
        the scan output through buffers. On one run global placement had
        put a buffer on the provisional chain end, a functional flop, that
@@ -265,3 +266,84 @@ commit 1bc2922).
      - ``signoff run`` of ``sampler`` on ``top-route-5`` (equiv, gatesim
        fail) and on the rebuilt top
 
+Review of the release 1.1 change
+--------------------------------
+
+Release 1.1 gives the fill FIFO eight entries with a prefetch register at
+its head (Sampler integration notes, section Fill port rate). The review
+read the requirements, the plan, the released FIFO, fill control,
+constraints and testbench. Only R12 is fixed in release 1.0's testbench.
+The RTL, constraints and flow stay as released until the change itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R10
+     - The flow sizes the top's core from the synthesized area at 52% on
+       every build and rounds its side to the 0.54 um grid. The released
+       top (3,683 um2 of cells, 49,000 um2 of macros) gives 318.30 um,
+       which rounds to 318.06 um, and is only 10.8 um2 short of rounding to
+       318.60 um. Four more entries add at least 1,116 flops (about
+       325 um2), so the die would grow to 320.76 um and 102,887 um2, over
+       the specification's 102,541 um2, and the grid, bumps, pins and
+       partition places would move with it. Eight ungated entries also
+       measured 14,114 cells at the first synthesis, so the top's planned
+       size understates the change.
+     - high
+     - Fixed with release 1.1: both outlines are set in the flow at their
+       frozen values (die 320.22 um and core 318.06 um at the top, 107.46 um
+       for the partition), the start utilization is reported against the
+       fixed core, the entries are written through clock gates so the
+       storage needs no hold muxes, and the planned size is restated from
+       the change's first synthesis.
+     - the die-area goal of both levels and the outline record after
+       synthesis, in release 1.1
+   * - R11
+     - A head register that reloads each cycle from the entry at the read
+       pointer holds the popped word for one cycle after each pop, so a
+       tap tile streams at one beat per two core cycles, 625 per 1,000 fill
+       cycles. Selecting with pointer plus pop puts fill control's decisions
+       in front of the 8:1 mux and its select of about 1,100 pins, on the
+       top's worst setup path. A prefetch that frees its entry only at the
+       pop lengthens the round trip to 8 or 9 fill cycles for beat 0 of a
+       replacing tile, one more than eight entries cover.
+     - medium
+     - Fixed with release 1.1: a prefetch register that loads when empty or
+       popped, with the read pointer and its Gray copy advancing at the
+       load, registered select bits with one-hot copies, and fill control
+       deciding from the register.
+     - fill windows of the ``misses`` run at both levels, into free and
+       valid slots at four phases, and the top's setup at SS, in release
+       1.1. A trial FIFO with seven of eight entries usable gave 984 per
+       1,000 in one replacing window, so the run shows a depth one entry
+       short.
+   * - R12
+     - The reset sweep's first instant was a quarter core cycle after the
+       first core edge after the anchor beat's offer, and the bench failed
+       when that came after the anchor's handshake. With four entries the
+       anchor waited for ``fill_ready``. With a trial eight-entry FIFO it is
+       taken at the next fill edge, and ``reset_both`` failed at seed 1
+       (first instant 319 ps after the handshake), as did ``reset_core``,
+       ``reset_fill`` and ``reset_both`` at seed 2 and ``reset_both`` at
+       seed 3. The fill figure came from one window of two free-slot tiles
+       at one clock phase and was not bounded.
+     - medium
+     - The first repetition of a reset run now resets once the eighth beat
+       behind the anchor is taken, which no FIFO of up to eight entries
+       allows before the anchor's entry is free again. The other
+       repetitions step by one core cycle from a fill period before the
+       anchor's handshake to that instant. The ``misses`` run now
+       also measures eight windows, into free and into valid slots, each kind at
+       four phases of the clocks, and gives the lowest. Its bound comes
+       with release 1.1.
+     - ``reset_core``, ``reset_fill``, ``reset_both`` and ``misses`` on
+       the released RTL (64 instants, lowest window 594) and on a trial
+       eight-entry FIFO (48 instants, every window 1,000), at seeds 1 to 4
+       for the reset runs (Sampler testbench, sections Reset runs and Fill
+       rate windows)

@@ -152,21 +152,51 @@ the top's own logic under its cell budget (Elecampane-TU sampler
 specification, section Size). An entry holds 279 bits, so four more entries would cost about 1,100
 flip-flops. The ``misses`` bench run measures the rate at the port.
 
-.. list-table:: Measured in the ``misses`` run at 1.0 and 1.25 ns
+.. list-table:: Measured in the ``misses`` run at 1.0 and 1.25 ns, seed 1
    :header-rows: 1
 
    * - figure
      - value
      - conditions
    * - fill acceptance
-     - 605 beats per 1,000 ``clk_fill`` cycles (63 beats in 104 cycles),
-       484 M beats/s
-     - ``fill_valid`` held high over two tap tiles written into free slots,
-       so the core pops every beat as soon as it is seen
+     - 594 beats per 1,000 ``clk_fill`` cycles, the lowest of eight
+       windows (63 beats in 106 cycles), 475 M beats/s
+     - ``fill_valid`` held high over two tap tiles a window, four windows
+       into empty slots and four into valid slots with no readers left,
+       each kind starting at the four phases of ``clk_fill`` against
+       ``clk_core``
    * - pixel rate of a miss-heavy stream
      - 432 pixels per 1,000 ``clk_core`` cycles
      - 768 quads whose tiles are replaced under the front end's rule, against
        500 on hits at ``TAPS`` = 2
+
+.. list-table:: Fill windows per 1,000 fill cycles, ``misses`` at seed 1
+   :header-rows: 1
+
+   * - FIFO
+     - empty slots, phases 0 to 3
+     - valid slots, phases 0 to 3
+     - lowest
+     - miss stream, pixels per 1,000 cycles
+   * - four entries, as released
+     - 611, 605, 605, 605
+     - 594, 600, 600, 605
+     - 594
+     - 432
+   * - eight entries, a trial of the RTL only
+     - 1,000 in each
+     - 1,000 in each
+     - 1,000
+     - 458
+
+The released figures come from ``signoff run`` of both levels with the bench,
+mutants and coverage (run ``bench-2``). The trial widens the released FIFO
+to eight entries and 4-bit pointers and nothing else. It was simulated in a
+scratch copy with the same bench and is not part of the design. At seeds 2
+to 4 the released windows give 594 as well and the trial 1,000 in every
+window. The lowest window lies 11 below the figure of 605 that one window
+at one phase gave before, because a tile that replaces a valid slot spends
+one more core cycle on its beat 0.
 
 The FIFO cannot take a beat in every fill cycle, because an entry is free
 again only once its pop has crossed back. One entry's round trip is:
@@ -183,12 +213,12 @@ again only once its pop has crossed back. One entry's round trip is:
 This gives 6 or 7 fill cycles, depending on where the core edges fall
 against the fill edges. That phase moves by 0.25 ns every fill cycle, so
 both counts are equally common. With four entries the port takes 4 beats in 6.5 cycles on average, 615 per 1,000,
-and the run measures 605. To take one beat every fill cycle, the FIFO needs
+and the windows measure 594 to 611. To take one beat every fill cycle, the FIFO needs
 an entry for each cycle of the round trip, 7 at these clocks, which the Gray
 pointers round up to 8 entries.
 
-At 605 a tile of 32 beats takes about 53 fill cycles (66 ns) in place of
-40. A guide beat needs two core cycles for its bank writes, so guide tiles
+At 600 a tile of 32 beats takes about 53 fill cycles (66 ns) in place of
+32 (40 ns). A guide beat needs two core cycles for its bank writes, so guide tiles
 are held to 625 beats per 1,000 fill cycles by the core side as well. The
 miss-heavy stream runs 14% below the hit rate. We have not separated how
 much of that comes from the fill rate and how much from passes waiting for

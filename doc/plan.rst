@@ -1020,7 +1020,8 @@ every result: coordinate mapping, masks, weights, sums, normalization,
 packets with their clamps and reset values, the quad check and its
 fallback, both caches with their beat rules and the invalidate pair. It
 reports a pass that can never issue as an error. A cycle model of the hit
-path predicts the two figures of the workload run.
+path predicts the two figures of the workload run. The fill acceptance and
+the pixel rate of a miss stream are measured by the testbench alone.
 
 The testbench is self-checking and written from this specification. Each
 run plays generated request and fill streams, with the front end's
@@ -1049,7 +1050,9 @@ order with the model's.
      - sustained hitting quads, the figures above and the activity for power
    * - ``misses``
      - misses and fills in traffic, replacements, tap writes in both depth
-       halves
+       halves and the pixel rate of a miss stream, then the fill acceptance
+       in eight windows of two tap tiles, into free and into valid slots,
+       each kind at four phases of the two clocks
    * - ``config``
      - descriptor and table packets in traffic, clamps, every range table
        bit in every tap column
@@ -1074,17 +1077,23 @@ order with the model's.
        beat 0 waits for its reads, and a tile replaced while results are
        held back
 
-Each reset run resets 12 times in the same traffic, at the minimum length.
-Phase A is replayed from a reset at the same phase of both clocks before
-each reset, so only the reset instant moves. The instants step by one
-``clk_core`` cycle from the first core edge after beat 12 of the tile in
-transfer is offered, and they span that beat's whole path through the fill
-FIFO: the handshake, the write, the write pointer's synchronizer and the pop
-in the core domain, and the read pointer's synchronizer and ``fill_ready``
-in the fill domain. The path ends 7.5 ns after the handshake, and the
-instants run from up to 2.7 ns before it to at least 8.3 ns after it. This
-gives 12 core cycles and 9 or 10 fill cycles for each of ``rst_core_n``
-alone, ``rst_fill_n`` alone and both together, 36 instants in all. After
+Each reset run resets many times in the same traffic, at the minimum
+length. Phase A is replayed from a reset at the same phase of both clocks
+before each reset, so only the reset instant moves. The sweep covers the
+whole path of beat 12 of the tile in transfer through the fill FIFO: the
+handshake, the write, the write pointer's synchronizer, the wait behind
+older words and the pop in the core domain, and the read pointer's
+synchronizer and ``fill_ready`` in the fill domain. The pop cannot be seen at
+the ports, so the first repetition resets only after the eighth beat behind
+the anchor has been taken, which a FIFO of up to eight entries allows only
+once the anchor's entry is free again, and at least 8 ns after the anchor's
+handshake. The other instants step by one ``clk_core`` cycle from at least a
+fill period before the anchor's handshake up to that last instant. At seed 1
+the released design takes 20, 23 and 21 instants for ``rst_core_n`` alone,
+``rst_fill_n`` alone and both together, spanning fill cycles -2 to 13, -2 to
+15 and -2 to 14 from the anchor's handshake, 64 instants in all. A trial
+FIFO of eight entries takes 14, 21 and 13 instants over fill cycles -2 to 8,
+-2 to 14 and -2 to 8. After
 every reset a request is offered in the first core cycle and a fill beat in
 the first fill cycle, and the traffic that follows is checked result by
 result. The three runs start from random contents in every register and
@@ -1106,9 +1115,9 @@ RTL freeze
 
 The RTL is frozen at commit a999dce. That commit made the last changes that
 the first full runs called for: the partition's origin ports carry only
-the tap cache address bits (review finding R16), the phase table takes the
-row's half in place of a column index with a constant bit (R15), and the
-partition's assertions are checked from the first reset on (R20). From the
+the tap cache address bits (review finding R19), the phase table takes the
+row's half in place of a column index with a constant bit (R18), and the
+partition's assertions are checked from the first reset on (R23). From the
 freeze on, an RTL change needs a reason from a report, a review finding or
 a failing test, and CI runs the coverage check of ``signoff run`` with the
 bench and the mutants.

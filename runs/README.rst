@@ -301,6 +301,28 @@ routing.
      - 35,329
      - 5,109
 
+Bench runs after release 1.0
+----------------------------
+
+These runs change the testbench and the project's checks only. The RTL,
+constraints and flow of both levels are those of ``release-1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - result
+   * - bench-2
+     - ``signoff run --only lock,design,bench,mutants,coverage -j 4`` on
+       ``sampler`` and on ``filter_part``, with the tests of commit 7661313
+     - PASS at both levels. Reset sweeps of 20, 23 and 21 instants, fill
+       windows 594 to 611 beats per 1,000 fill cycles (figure 594), 432
+       miss-stream pixels per 1,000 cycles. Top mutants 29 of 30 and 20 of
+       20, coverage 99.8% and 99.7%. Partition 30 of 30 and 20 of 20, 100%
+       and 100% with its own-port bench (29 of 30, 99.4% and 99.1% by the
+       top's bench alone), as in ``release-1``.
+
 The records of these runs are in ``first_synthesis.rst``,
 ``first_placement.rst``, ``partition_route.rst``, ``top_route.rst`` and ``release.rst``. The
 pictures ``filter_part_placed.png`` and ``sampler_placed.png`` are of

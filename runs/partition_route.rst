@@ -162,7 +162,7 @@ Route-5
 -------
 
 Built again from synthesis on the RTL that narrows the origin ports and the
-column input (review findings R15 and R16). Synthesis gave 24,805 cells
+column input (review findings R18 and R19). Synthesis gave 24,805 cells
 (SLVT 34.2%), so the outline came down to a 107.46 um die and a 105.3 um
 core. The router ended with no violation.
 

@@ -1,6 +1,6 @@
 name,figure,value
 filter_part,bench_cycles,9502
-filter_part,bench_fill_beats_per_kcycle,605
+filter_part,bench_fill_beats_per_kcycle,594
 filter_part,bench_hit_latency_cycles,29
 filter_part,bench_hit_pixels_per_kcycle,500
 filter_part,bench_miss_pixels_per_kcycle,432
@@ -18,7 +18,7 @@ filter_part,synth_cells,24805
 filter_part,timed_endpoints,14584
 filter_part,wire_length_um,141315
 sampler,bench_cycles,9502
-sampler,bench_fill_beats_per_kcycle,605
+sampler,bench_fill_beats_per_kcycle,594
 sampler,bench_hit_latency_cycles,29
 sampler,bench_hit_pixels_per_kcycle,500
 sampler,bench_miss_pixels_per_kcycle,432

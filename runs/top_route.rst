@@ -81,12 +81,12 @@ partitions' own runs), mutants and coverage among them, and failed six:
        implant obstructions
      - found later (``top-route-4``): the floorplan stage was not redone
        for a new partition LEF, so the top kept the pins and obstructions
-       of an older partition run (review finding R19)
+       of an older partition run (review finding R22)
    * - gatesim
      - every gate-level run stops at the first clock edge
      - the pixel queue assertion in ``u_part0`` with registers started at
        all ones, before the partition had seen a reset (found later, review
-       finding R20)
+       finding R23)
    * - levels
      - the partition's run is not PASS
      - its structure and electrical misses
@@ -173,7 +173,7 @@ the write pointer. The fault was there from global placement on: the
 floorplan's provisional chain 5 ended on ``u_fill_fifo/wr_ptr[2]``, timing
 driven placement put one buffer on that flop's output for both the scan
 port and the ready logic, and the stitch walked back through that buffer
-and reconnected its input to the chain's last flop (review finding R21).
+and reconnected its input to the chain's last flop (review finding R24).
 
 Flat timing on ``route-6`` with this run passed in both modes: setup
 +22.7 ps at SS, hold +3.1 ps at FF.

@@ -147,7 +147,7 @@ used. The flow builds a run-time copy of the ASAP7 platform under
   two lines are the only ones not covered.
 - The whole design has 142,893 cells against the estimate of about
   120,000, since the top's own logic is about twice its estimate (review
-  finding R13). The locked cell limits (52,000 for the partition and 32,000
+  finding R16). The locked cell limits (52,000 for the partition and 32,000
   for the top) are twice the requirements' estimates of each level.
 - The four-entry fill FIFO takes 605 beats per 1,000 fill cycles, because
   an entry is free again only after a 6 or 7 cycle pointer round trip.
