@@ -96,10 +96,43 @@ foreach file [list {*}$libraries $top_netlist $part_netlist $top_spef $part_spef
   }
 }
 
+# CLOCK GATES
+# The kit's ICG cells carry their rising CLK to GCLK edge only on an arc
+# without a condition, which OpenSTA disables once the condition of the
+# falling arc, (ENA) + (!ENA * SE), holds. A gate held open in shift then
+# passes no rising edge, so the session reads copies of the Liberty files
+# without that condition, as sign-off does.
+set liberty_dir $out_dir/liberty/$corner
+file mkdir $liberty_dir
+set gate_condition {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+set opened_arcs 0
+set session_libraries {}
+foreach file $libraries {
+  set channel [open $file r]
+  fconfigure $channel -translation binary
+  set text [read $channel]
+  close $channel
+  if {[file extension $file] eq ".gz"} {
+    set text [zlib gunzip $text]
+  }
+  set arcs [regsub -all $gate_condition $text {\1} text]
+  if {$arcs == 0} {
+    lappend session_libraries $file
+    continue
+  }
+  set copy $liberty_dir/[file tail [regsub {\.gz$} $file ""]]
+  set channel [open $copy w]
+  fconfigure $channel -translation binary
+  puts -nonewline $channel $text
+  close $channel
+  lappend session_libraries $copy
+  incr opened_arcs $arcs
+}
+
 # LIBRARIES AND NETLISTS
 # The partition's own netlist defines filter_part, so its abstract stays out.
 if {[catch {
-  foreach file $libraries {
+  foreach file $session_libraries {
     read_liberty $file
   }
   read_verilog $top_netlist
@@ -154,6 +187,8 @@ puts $report "flat timing of sampler, mode $mode, corner $corner, $clocks clocks
 puts $report "top $top_netlist with $top_spef"
 puts $report "partition $part_netlist with $part_spef, read for $copies"
 puts $report "constraints $sdc"
+set gates [llength [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]]
+puts $report "clock gates: $gates ICG cells, $opened_arcs falling arc conditions removed in $liberty_dir"
 
 # The mean clock arrival counts the partitions' registers here, so the
 # reference register of the port budgets can differ from the one of the
@@ -221,9 +256,6 @@ foreach entry [lrange $missing 0 19] {
 }
 
 # UNCONSTRAINED ENDPOINTS
-# OpenSTA passes no edge through a clock gate whose enable is held at 1, so
-# in shift the registers behind the gates launch nothing here and their scan
-# paths count as unconstrained. Sign-off times them at each level.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set text [sta::redirect_string_end]
