@@ -264,6 +264,8 @@ if {[string trim $text] eq ""} {
 } elseif {![regexp {There (?:is|are) (\d+) unconstrained endpoints?} $text -> unconstrained]} {
   lappend problems "check_setup output not understood"
   set unconstrained ?
+} else {
+  lappend problems "$unconstrained [expr {$unconstrained == 1 ? "endpoint" : "endpoints"}] unconstrained, none allowed"
 }
 puts $report "unconstrained endpoints: $unconstrained"
 foreach line [lrange [split [string trim $text] "\n"] 1 20] {
