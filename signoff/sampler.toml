@@ -153,6 +153,12 @@ says = "FAIL func slow: setup WNS -"
 release = true
 
 [[fault]]
+patch = "tests/faults/scan_in_delay_dropped.patch"
+command = "FLAT_MODE=shift FLAT_CORNER=slow make flat-timing"
+says = "unconstrained, none allowed"
+release = true
+
+[[fault]]
 name = "wide_partition_channel"
 build = "openroad -python -exit -no_splash tests/faults/widen_channel.py build/sampler/results/asap7/sampler/base/6_final.odb"
 command = "make check-targets"
