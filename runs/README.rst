@@ -300,9 +300,22 @@ routing.
      - 0
      - 35,329
      - 5,109
+   * - flat-shift-1
+     - ``sampler`` with ``filter_part``, flat timing of the ``release-1``
+       netlists and SPEF at commit 68ba8f2
+     - flat timing PASS in both modes at SS and FF, with 0 unconstrained
+       endpoints in ``shift`` (4,096 before)
+     - +22.3
+     - 0
+     - +3.1
+     - not run
+     - not run
+     - as ``release-1``
+     - as ``release-1``
 
 The records of these runs are in ``first_synthesis.rst``,
-``first_placement.rst``, ``partition_route.rst``, ``top_route.rst`` and ``release.rst``. The
+``first_placement.rst``, ``partition_route.rst``, ``top_route.rst``, ``release.rst`` and
+``flat_shift.rst``. The
 pictures ``filter_part_placed.png`` and ``sampler_placed.png`` are of
 ``place-2`` and ``place-top-2``, and ``filter_part_routed.png`` and
 ``sampler_routed.png`` of ``release-1``, which drew them the same as

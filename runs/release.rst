@@ -107,9 +107,11 @@ Flat timing gave the same figures as on ``route-7`` with ``top-route-8``:
   PASS flat timing of sampler, 0 of 4 sessions failed
 
 In ``shift`` 4,096 endpoints stay unconstrained, as in the earlier runs.
-OpenSTA passes no edge through a clock gate whose enable is held at 1, so
-the registers behind the gates launch nothing in flat timing. Sign-off
-times those scan paths at each level.
+They are the scan inputs of the registers behind the partitions' clock
+gates, whose rising arc OpenSTA disables under a falling-arc condition of
+the kit's ICG cells. The record "Flat timing in shift" (run
+``flat-shift-1``) gives the cause and the fix, after which flat timing
+reads none.
 
 Margins against the previous runs
 ---------------------------------
