@@ -93,6 +93,7 @@ failure line:
 | scan shift simulation | the same cut in the partition |
 | four-state reset simulation | the request port's skid buffer count left without reset |
 | flat timing, `func` at SS | the partition's SPEF cut to its first net, and the core clock cut to 900 ps |
+| flat timing, `shift` at SS | `scan_in[4]` without its input delay, which leaves the first register of chain 4 unconstrained |
 | check-targets | `u_part2` moved 10.8 um south, a 15.3 um channel |
 | withdrawn-shape check | a partition netlist whose first tap macro is a `fakeram_256x128` |
 
