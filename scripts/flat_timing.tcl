@@ -97,14 +97,15 @@ foreach file [list {*}$libraries $top_netlist $part_netlist $top_spef $part_spef
 }
 
 # CLOCK GATES
-# The kit's ICG cells carry their rising CLK to GCLK edge only on an arc
-# without a condition, which OpenSTA disables once the condition of the
-# falling arc, (ENA) + (!ENA * SE), holds. A gate held open in shift then
-# passes no rising edge, so the session reads copies of the Liberty files
-# without that condition, as sign-off does.
+# The kit's ICG cells give the rising CLK to GCLK delay only on an arc
+# without a condition, and OpenSTA disables that arc once the condition of a
+# falling arc holds. In shift, scan_mode holds SE at 1, which makes
+# (ENA) + (!ENA * SE) true, so the gated registers would get no rising edge.
+# The session reads copies of the Liberty files in which that falling arc
+# has no condition.
 set liberty_dir $out_dir/liberty/$corner
 file mkdir $liberty_dir
-set gate_condition {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+set open_condition {when : "(ENA) + (!ENA * SE)";}
 set opened_arcs 0
 set session_libraries {}
 foreach file $libraries {
@@ -115,18 +116,30 @@ foreach file $libraries {
   if {[file extension $file] eq ".gz"} {
     set text [zlib gunzip $text]
   }
-  set arcs [regsub -all $gate_condition $text {\1} text]
-  if {$arcs == 0} {
+  if {[string first $open_condition $text] < 0} {
     lappend session_libraries $file
     continue
+  }
+
+  set kept {}
+  set previous ""
+  foreach line [split $text "\n"] {
+    set trimmed [string trim $line]
+    if {$trimmed eq $open_condition && $previous eq "timing_type : combinational_fall;"} {
+      incr opened_arcs
+      continue
+    }
+    lappend kept $line
+    if {$trimmed ne ""} {
+      set previous $trimmed
+    }
   }
   set copy $liberty_dir/[file tail [regsub {\.gz$} $file ""]]
   set channel [open $copy w]
   fconfigure $channel -translation binary
-  puts -nonewline $channel $text
+  puts -nonewline $channel [join $kept "\n"]
   close $channel
   lappend session_libraries $copy
-  incr opened_arcs $arcs
 }
 
 # LIBRARIES AND NETLISTS
