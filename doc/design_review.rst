@@ -290,11 +290,14 @@ The RTL, constraints and flow stay as released until the change itself.
        top (3,683 um2 of cells, 49,000 um2 of macros) gives 318.30 um,
        which rounds to 318.06 um, and is only 10.8 um2 short of rounding to
        318.60 um. Four more entries add at least 1,116 flops (about
-       325 um2), so the die would grow to 320.76 um and 102,887 um2, over
-       the specification's 102,541 um2, and the grid, bumps, pins and
-       partition places would move with it. Eight ungated entries also
-       measured 14,114 cells at the first synthesis, so the top's planned
-       size understates the change.
+       325 um2), so the die would grow to at least 320.76 um and
+       102,887 um2, over the specification's 102,541 um2, and the grid,
+       bumps, pins and partition places would move with it. A synthesis of
+       the top with a trial FIFO of eight plain entries, in a scratch copy
+       (run ``trial-fifo8-synth``), gave 34,344 cells, 6,391 more than
+       released, with 1,124 more flops and 801 um2 more cell area. The
+       flow's outline step then gave a core of 320.76 um and a die of
+       322.92 um (104,277 um2).
      - high
      - Fixed with release 1.1: both outlines are set in the flow at their
        frozen values (die 320.22 um and core 318.06 um at the top, 107.46 um
@@ -302,8 +305,9 @@ The RTL, constraints and flow stay as released until the change itself.
        fixed core, the entries are written through clock gates so the
        storage needs no hold muxes, and the planned size is restated from
        the change's first synthesis.
-     - the die-area goal of both levels and the outline record after
-       synthesis, in release 1.1
+     - run ``trial-fifo8-synth`` (the failing case), and the die-area
+       goal of both levels and the outline record after synthesis, in
+       release 1.1
    * - R11
      - A head register that reloads each cycle from the entry at the read
        pointer holds the popped word for one cycle after each pop, so a

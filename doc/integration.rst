@@ -110,6 +110,15 @@ the fill domain's. No chain crosses clocks. The flip-flops of the
 synchronizers and reset synchronizers are on no chain. Each level's flow
 lists the order of its chains in ``scan_chains.txt`` among its reports.
 
+The partitions hold 512 ``ICGx1_ASAP7_75t_R`` clock gates. In ``shift``
+their SE pin is held at 1, which makes true the condition
+``(ENA) + (!ENA * SE)`` of the kit's falling CLK to GCLK arc, and OpenSTA
+then disables the gate's rising arc, which has no condition. A flat timing
+run of the netlists with the kit's Liberty files as they are leaves the
+4,096 registers behind the gates untimed in ``shift``. Our flat timing
+reads copies without that condition on the falling timing arc (run
+``flat-shift-2``), and every endpoint is then timed in both modes.
+
 Port budgets
 ------------
 

@@ -300,9 +300,9 @@ routing.
      - 0
      - 35,329
      - 5,109
-   * - flat-shift-1
+   * - flat-shift-1, flat-shift-2
      - ``sampler`` with ``filter_part``, flat timing of the ``release-1``
-       netlists and SPEF at commit 68ba8f2
+       netlists and SPEF at commits 68ba8f2 and 856e9c4
      - flat timing PASS in both modes at SS and FF, with 0 unconstrained
        endpoints in ``shift`` (4,096 before)
      - +22.3
@@ -334,6 +334,15 @@ constraints and flow of both levels are those of ``release-1``.
        20, coverage 99.8% and 99.7%. Partition 30 of 30 and 20 of 20, 100%
        and 100% with its own-port bench (29 of 30, 99.4% and 99.1% by the
        top's bench alone), as in ``release-1``.
+   * - trial-fifo8-synth
+     - ``make synth-sampler`` and the flow's outline step
+       (``flow/floorplan/outline.py``) in a scratch copy whose fill FIFO
+       has eight plain entries and 4-bit pointers, with the partition's
+       views of ``release-1``. The trial RTL is not committed.
+     - 34,344 cells (27,953 released), 6,813 flops (5,689), 4,484.5 um2 of
+       cells (3,683.3), SLVT 30.0%. Core 320.76 um and die 322.92 um against
+       318.06 um and 320.22 um, so the outline would grow (review finding
+       R10).
 
 The records of these runs are in ``first_synthesis.rst``,
 ``first_placement.rst``, ``partition_route.rst``, ``top_route.rst``, ``release.rst`` and

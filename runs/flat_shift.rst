@@ -1,10 +1,11 @@
-Flat timing in shift (run flat-shift-1)
-=======================================
+Flat timing in shift (runs flat-shift-1 and flat-shift-2)
+=========================================================
 
 Run ``flat-shift-1`` is ``make flat-timing`` on the routed netlists and
 SPEF of ``release-1``, once with the script of commit 4e1f1b8 and once with
 that of commit 68ba8f2. Both read the same views, so every difference below
-comes from the script.
+comes from the script. Run ``flat-shift-2`` repeats the second with the
+script of commit 856e9c4, which removes the condition line by line.
 
 Cause
 -----
@@ -67,14 +68,15 @@ condition is never constant there.
 Fix
 ---
 
-Each flat timing session now reads copies of its corner's Liberty files
-without the condition ``(ENA) + (!ENA * SE)``, written to ``liberty/slow``
-or ``liberty/fast`` in its output folder (30 arcs in the three SEQ files of
-a corner). The falling arc then holds at all times, no condition disables
-the default arc, and both edges pass the gate. The copies equal, byte for
-byte, those that sign-off read for the partition. A session also fails now
-on any unconstrained endpoint in either mode, with a line such as
-``1 endpoint unconstrained, none allowed``.
+Each flat timing session now reads copies of its corner's Liberty files,
+written to ``liberty/slow`` or ``liberty/fast`` in its output folder, in
+which the line ``when : "(ENA) + (!ENA * SE)";`` is left out wherever it
+follows ``timing_type : combinational_fall;``. That is 30 arcs in the three
+SEQ files of a corner. The internal power groups keep the same condition.
+The falling arc then holds at all times, no condition disables the default
+arc, and both edges pass the gate. A session also fails now on any
+unconstrained endpoint in either mode, with a line such as ``1 endpoint
+unconstrained, none allowed``.
 
 Results
 -------
@@ -90,6 +92,10 @@ After, at commit 68ba8f2::
   PASS shift slow: setup WNS +205.3 ps, TNS 0.0 ps, 0 failing of 36046; hold WNS +19.6 ps, TNS 0.0 ps, 0 failing; 0 unconstrained endpoints; 0 unannotated drivers with loads
   PASS shift fast: setup WNS +568.3 ps, TNS 0.0 ps, 0 failing of 36046; hold WNS +3.1 ps, TNS 0.0 ps, 0 failing; 0 unconstrained endpoints; 0 unannotated drivers with loads
   PASS flat timing of sampler, 0 of 4 sessions failed
+
+Run ``flat-shift-2`` (commit 856e9c4) gave the same four lines and the same
+figures in every class, and its reports read "clock gates: 512 ICG cells, 30
+falling arc conditions removed" at each corner.
 
 The figures of ``func`` are the same in both runs. In ``shift`` the 4,096
 registers and their inputs are now timed, and they fall in the class
@@ -177,7 +183,7 @@ The top's faults now include ``scan_in[4]`` without its input delay in
     u_request_port/spare_data[43]$_DFFE_PP_/SI
 
 The script of commit 4e1f1b8 passed the same copy with 4,097 unconstrained
-endpoints.
+endpoints. The script of commit 856e9c4 failed it with the same two lines.
 
 Not checked
 -----------

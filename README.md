@@ -32,9 +32,36 @@ folder at commit 6fd17e2, under the release bars (`runs/release.rst`).
 - Open: the items at the end of this file. None of them fails a check or a
   locked limit, but the top's own logic is about twice its estimate.
 
+Release 1.0 stands at commit 6fd17e2. Since then only the testbench, the
+project's checks and the documents have changed. The RTL, constraints and
+flow of both levels are as released, and so is every figure of the
+physical design.
+
+- The reset sweep of each reset run now covers the anchor beat's whole path
+  through a fill FIFO of up to eight entries, from a fill period before its
+  handshake (64 instants over the three runs, against 36). The `misses`
+  run also measures fill acceptance in eight windows, into empty and into
+  valid slots at four clock phases, and gives the lowest (594 beats per
+  1,000 fill cycles, against 605 from one window). Run `bench-2`:
+  `signoff run --only lock,design,bench,mutants,coverage` passes at both
+  levels with mutants and coverage as in `release-1`.
+- Flat timing now times the 4,096 registers behind the partitions' clock
+  gates in `shift` as well, and fails on any unconstrained endpoint. Runs
+  `flat-shift-1` and `flat-shift-2`: 0 unconstrained endpoints in both
+  modes at SS and FF, every other figure as in `release-1`
+  (`runs/flat_shift.rst`). A new fault, `scan_in[4]` without its input
+  delay, makes it fail.
+- A trial FIFO of eight entries, simulated and synthesized in a scratch copy
+  and not committed, passes every bench run with every fill window at
+  1,000 and 48 reset instants (`tb/README.rst`), and would grow the top's
+  die to 322.92 um with the flow's outline step as it stands (run
+  `trial-fifo8-synth`). Review findings R10 to R12 list what release 1.1,
+  which is to give the FIFO its depth, must change.
+
 ## Targets and measured results
 
-Every figure is from run `release-1` (commit 6fd17e2). SRAM timing rests on
+Every figure is from run `release-1` (commit 6fd17e2), except where
+another run is named. SRAM timing rests on
 the kit's typical-only fakeram views, and the top's own timing on the
 partitions' abstracts, so those figures are estimates. Flat timing reads
 both netlists with their SPEF.
@@ -48,7 +75,7 @@ both netlists with their SPEF.
 | line and branch coverage | 90% | partition 99.4% and 99.1% (100% with its own-port bench); top 99.8% and 99.7% |
 | `filter_part` setup at SS, hold at FF | 0 ps | +10.2 ps, +5.2 ps |
 | `sampler` setup at SS, hold at FF | 0 ps | +30.6 ps, +3.1 ps |
-| flat timing across the hierarchy | 0 ps in both modes at SS and FF | setup +22.3 ps at SS, hold +3.1 ps at FF |
+| flat timing across the hierarchy | 0 ps in both modes at SS and FF | setup +22.3 ps at SS, hold +3.1 ps at FF; 0 unconstrained endpoints in both modes (runs `flat-shift-1`, `flat-shift-2`) |
 | slew, clock slew at TT | 227 ps, 60 ps | no pin over; 59.2 ps partition, 52.8 ps top |
 | `filter_part` cells | about 26,000 | 24,805 synthesized, 26,891 routed |
 | `sampler` own cells | about 16,000 | 27,953 synthesized, 35,329 routed |
@@ -62,7 +89,7 @@ both netlists with their SPEF.
 | DRC, LVS | sign-off | clean at both levels |
 | scan shift through every chain | every chain | 4 of 4 partition chains, 6 of 6 top chains |
 | withdrawn 256x128 shape | in no netlist | none |
-| fill port acceptance, `fill_valid` held high | none stated | 605 beats per 1,000 `clk_fill` cycles; 432 pixels per 1,000 cycles on a miss-heavy stream |
+| fill port acceptance, `fill_valid` held high | none stated | 594 beats per 1,000 `clk_fill` cycles, the lowest of eight windows (run `bench-2`); 432 pixels per 1,000 cycles on a miss-heavy stream |
 
 ## Sign-off and the project's checks
 
@@ -150,10 +177,17 @@ used. The flow builds a run-time copy of the ASAP7 platform under
   120,000, since the top's own logic is about twice its estimate (review
   finding R16). The locked cell limits (52,000 for the partition and 32,000
   for the top) are twice the requirements' estimates of each level.
-- The four-entry fill FIFO takes 605 beats per 1,000 fill cycles, because
-  an entry is free again only after a 6 or 7 cycle pointer round trip.
-  Eight entries would take one a cycle. The RTL is frozen, so this stands
-  as a measured figure in `doc/integration.rst`.
+- The four-entry fill FIFO takes 594 to 611 beats per 1,000 fill cycles,
+  because an entry is free again only after a 6 or 7 cycle pointer round
+  trip. Eight entries would take one a cycle. The RTL of release 1.0 is
+  frozen, so this stands as a measured figure in `doc/integration.rst`,
+  without a bound, until release 1.1.
+- The reset sweep reaches the end of the anchor's round trip only for a
+  fill FIFO of up to eight entries, the number of beats behind the anchor
+  that the case files give.
+- The shift-mode flat timing fault has been run by its command in a copy of
+  the project, not yet by `signoff run --release`, which plants it at the
+  next release.
 - The reset sweep moves the reset instant in steps of one core cycle, each
   a quarter cycle after a core edge, so a reset close to a clock edge is
   not simulated (`tb/README.rst`).
