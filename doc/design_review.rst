@@ -88,8 +88,8 @@ commit 1bc2922).
        half goes beside the row read, and a replacement waits only for the
        readers of its own slot.
      - ``misses`` run against the model (results pass) and its measured
-       figures (run ``test=misses`` of the sampler's bench): 605 fill beats
-       per 1,000 fill cycles with ``fill_valid`` held high, below one a
+       figures (run ``bench-2``): 594 fill beats per 1,000 fill cycles at
+       the lowest of eight windows with ``fill_valid`` held high, below one a
        cycle because the four-entry FIFO's pointer round trip takes 6 or 7
        fill cycles, and 432 pixels per 1,000 cycles on the miss stream,
        14% below the hit rate
