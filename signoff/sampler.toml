@@ -157,6 +157,13 @@ patch = "tests/faults/scan_in_delay_dropped.patch"
 command = "FLAT_MODE=shift FLAT_CORNER=slow make flat-timing"
 says = "unconstrained, none allowed"
 release = true
+needs = [
+  "build/filter_part/results/asap7/filter_part/base/6_final.v",
+  "build/filter_part/results/asap7/filter_part/base/6_final.spef",
+  "build/sampler/results/asap7/sampler/base/6_final.v",
+  "build/sampler/results/asap7/sampler/base/6_final.spef",
+  "build/platform/asap7/lib/NLDM/*_SS_nldm_*",
+]
 
 [[fault]]
 name = "wide_partition_channel"
