@@ -343,6 +343,13 @@ constraints and flow of both levels are those of ``release-1``.
        cells (3,683.3), SLVT 30.0%. Core 320.76 um and die 322.92 um against
        318.06 um and 320.22 um, so the outline would grow (review finding
        R10).
+   * - signoff-top-2
+     - ``signoff run --release -j 4`` on ``sampler`` at commit 94dd7e7, on
+       the routed databases and views of ``release-1``
+     - SIGNOFF PASS, 31 checks passed, every figure as in ``release-1``
+       (setup +30.6 ps, hold +3.1 ps) but the fill figure, 594. Faults 6 of
+       6, the shift flat timing fault printing "unconstrained, none
+       allowed". Mutants 29 of 30 and 20 of 20.
 
 The records of these runs are in ``first_synthesis.rst``,
 ``first_placement.rst``, ``partition_route.rst``, ``top_route.rst``, ``release.rst`` and

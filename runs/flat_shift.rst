@@ -188,8 +188,9 @@ endpoints. The script of commit 856e9c4 failed it with the same two lines.
 Not checked
 -----------
 
-* The fault was run by its command in a copy of the project, not by
-  ``signoff run --release``, which plants it at the next release.
+* The fault was run by its command in a copy of the project, and then
+  planted by ``signoff run --release`` on the top (run ``signoff-top-2``),
+  where it failed with "unconstrained, none allowed".
 * The copy depends on the exact text of the condition in the kit's files.
   If that text changes, no copy is written, and the session then fails on
   the 4,096 unconstrained endpoints.

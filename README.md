@@ -50,7 +50,9 @@ physical design.
   `flat-shift-1` and `flat-shift-2`: 0 unconstrained endpoints in both
   modes at SS and FF, every other figure as in `release-1`
   (`runs/flat_shift.rst`). A new fault, `scan_in[4]` without its input
-  delay, makes it fail.
+  delay, makes it fail, and `signoff run --release` of the top at commit
+  94dd7e7 on the `release-1` build ends SIGNOFF PASS with 31 checks and
+  that fault caught among its six (run `signoff-top-2`).
 - A trial FIFO of eight entries, simulated and synthesized in a scratch copy
   and not committed, passes every bench run with every fill window at
   1,000 and 48 reset instants (`tb/README.rst`), and would grow the top's
@@ -185,9 +187,6 @@ used. The flow builds a run-time copy of the ASAP7 platform under
 - The reset sweep reaches the end of the anchor's round trip only for a
   fill FIFO of up to eight entries, the number of beats behind the anchor
   that the case files give.
-- The shift-mode flat timing fault has been run by its command in a copy of
-  the project, not yet by `signoff run --release`, which plants it at the
-  next release.
 - The reset sweep moves the reset instant in steps of one core cycle, each
   a quarter cycle after a core edge, so a reset close to a clock edge is
   not simulated (`tb/README.rst`).
