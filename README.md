@@ -129,7 +129,7 @@ failure line:
 ## Use
 
 The test command is `bash .ci/run`, which runs `make ci`. In a fresh clone
-with an empty HOME, at commit 6fd17e2, it passed its 13 steps in 970 s on
+with an empty HOME, at commit 94dd7e7, it passed its 13 steps in 861 s on
 this machine:
 
 - the model's unit tests and a check that the cases are current,
