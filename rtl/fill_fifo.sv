@@ -1,9 +1,11 @@
-// Fill port registers and the four-entry asynchronous fill FIFO.
+// Fill port registers, the eight-entry asynchronous fill FIFO and its
+// prefetch head register.
 module fill_fifo (
   input  logic         clk_fill,
   input  logic         fill_rst_n,
   input  logic         clk_core,
   input  logic         core_rst_n,
+  input  logic         scan_mode,    // holds the entry clock gates open
 
   // FILL PORT
   input  logic         fill_valid,
@@ -26,6 +28,14 @@ module fill_fifo (
   input  logic         head_pop
 );
 
+  localparam int DEPTH = 8;
+  localparam int PTR_W = 4;  // one bit more than the entry index
+  localparam int WORD_W = 279;
+  // The head mux's select is copied once for each slice of the word, so that
+  // no select register drives more than about 70 gates.
+  localparam int SELECT_COPIES = 4;
+  localparam int SLICE_W = (WORD_W + SELECT_COPIES - 1) / SELECT_COPIES;
+
   typedef struct packed {
     logic         flush;
     logic         guide;
@@ -35,38 +45,46 @@ module fill_fifo (
     logic [255:0] data;
   } fill_entry_t;
 
-  function automatic logic [2:0] gray_to_binary(input logic [2:0] gray);
-    logic [2:0] binary;
-    binary[2] = gray[2];
-    for (int i = 1; i >= 0; i--) begin
+  function automatic logic [PTR_W-1:0] gray_to_binary(input logic [PTR_W-1:0] gray);
+    logic [PTR_W-1:0] binary;
+    binary[PTR_W-1] = gray[PTR_W-1];
+    for (int i = PTR_W - 2; i >= 0; i--) begin
       binary[i] = binary[i+1] ^ gray[i];
     end
     return binary;
   endfunction
 
-  function automatic logic [2:0] binary_to_gray(input logic [2:0] binary);
+  function automatic logic [PTR_W-1:0] binary_to_gray(input logic [PTR_W-1:0] binary);
     return binary ^ (binary >> 1);
   endfunction
 
-  fill_entry_t storage [4];
+  // Each entry is a register of its own behind its own clock gate, in the
+  // generate block storage[e], and entry_word gathers them for the head mux.
+  logic [DEPTH-1:0][WORD_W-1:0] entry_word;
 
   // fill domain
-  logic         port_valid;
-  fill_entry_t  port_entry;
-  logic         ready_q;
-  logic [2:0]   wr_ptr;
-  logic [2:0]   wr_gray;
-  logic [2:0]   rd_gray_fill;
-  logic         core_alive_fill;
-  logic [2:0]   occupancy;
-  logic [2:0]   committed;
+  logic              port_valid;
+  fill_entry_t       port_entry;
+  logic              ready_q;
+  logic [PTR_W-1:0]  wr_ptr;
+  logic [PTR_W-1:0]  wr_gray;
+  logic [PTR_W-1:0]  rd_gray_fill;
+  logic              core_alive_fill;
+  logic [PTR_W-1:0]  occupancy;
+  logic [PTR_W-1:0]  committed;
 
   // core domain
-  logic         core_alive;
-  logic [2:0]   rd_ptr;
-  logic [2:0]   rd_gray;
-  logic [2:0]   wr_gray_core;
-  fill_entry_t  storage_word;
+  logic              core_alive;
+  logic [PTR_W-1:0]  rd_ptr;
+  logic [PTR_W-1:0]  rd_gray;
+  logic [PTR_W-1:0]  wr_gray_core;
+  logic              word_ready;
+  logic              head_load;
+  logic              head_valid_q;
+  fill_entry_t       head_q;
+  logic              head_clock;
+  (* keep *) logic [DEPTH-1:0] rd_select [SELECT_COPIES];
+  logic [WORD_W-1:0] storage_word;
 
   // FILL DOMAIN
 
@@ -90,24 +108,37 @@ module fill_fifo (
     port_entry.data   <= fill_data;
   end
 
-  // storage write
-  always_ff @(posedge clk_fill) begin
-    if (port_valid) begin
-      storage[wr_ptr[1:0]] <= port_entry;
+  // storage write: each entry through a clock gate of its own, so that the
+  // storage needs no hold muxes
+  for (genvar e = 0; e < DEPTH; e++) begin : storage
+    logic              entry_clock;
+    logic [WORD_W-1:0] word;
+
+    clock_gate u_gate (
+      .clk         (clk_fill),
+      .enable      (port_valid && wr_ptr[PTR_W-2:0] == (PTR_W-1)'(e)),
+      .test_enable (scan_mode),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      word <= port_entry;
     end
+
+    assign entry_word[e] = word;
   end
 
   always_ff @(posedge clk_fill) begin
     if (!fill_rst_n) begin
-      wr_ptr  <= 3'd0;
-      wr_gray <= 3'd0;
+      wr_ptr  <= '0;
+      wr_gray <= '0;
     end else if (port_valid) begin
-      wr_ptr  <= wr_ptr + 3'd1;
-      wr_gray <= binary_to_gray(wr_ptr + 3'd1);
+      wr_ptr  <= wr_ptr + 1'b1;
+      wr_gray <= binary_to_gray(wr_ptr + 1'b1);
     end
   end
 
-  sync_cell #(.WIDTH(3)) u_rd_gray_sync (
+  sync_cell #(.WIDTH(PTR_W)) u_rd_gray_sync (
     .clk (clk_fill),
     .d   (rd_gray),
     .q   (rd_gray_fill)
@@ -121,14 +152,15 @@ module fill_fifo (
 
   // A beat taken in this cycle is written two edges later, so the count
   // takes the port register and a possible transfer now as already written.
+  // An entry is free again once the head register has copied it.
   assign occupancy = wr_ptr - gray_to_binary(rd_gray_fill);
-  assign committed = occupancy + {2'd0, port_valid} + {2'd0, ready_q};
+  assign committed = occupancy + PTR_W'(port_valid) + PTR_W'(ready_q);
 
   always_ff @(posedge clk_fill) begin
     if (!fill_rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= core_alive_fill & (committed <= 3'd3);
+      ready_q <= core_alive_fill & (committed <= PTR_W'(DEPTH - 1));
     end
   end
 
@@ -146,33 +178,73 @@ module fill_fifo (
     end
   end
 
-  sync_cell #(.WIDTH(3)) u_wr_gray_sync (
+  sync_cell #(.WIDTH(PTR_W)) u_wr_gray_sync (
     .clk (clk_core),
     .d   (wr_gray),
     .q   (wr_gray_core)
   );
 
-  // The head is the oldest word, read in place only once the synchronized
-  // write pointer shows it, two core edges after it was written. It stays
-  // in its entry until the pop, so the writer cannot reach it.
-  assign head_valid = rd_gray != wr_gray_core;
-  assign storage_word = storage[rd_ptr[1:0]];
+  // The entry at the read pointer holds a word once the synchronized write
+  // pointer shows it, two core edges after it was written. The head register
+  // copies it when empty or popped, and the read pointer advances at that
+  // copy, so the entry is free for the writer from then on.
+  assign word_ready = rd_gray != wr_gray_core;
+  assign head_load  = word_ready & (~head_valid_q | head_pop);
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
-      rd_ptr  <= 3'd0;
-      rd_gray <= 3'd0;
-    end else if (head_pop) begin
-      rd_ptr  <= rd_ptr + 3'd1;
-      rd_gray <= binary_to_gray(rd_ptr + 3'd1);
+      rd_ptr       <= '0;
+      rd_gray      <= '0;
+      head_valid_q <= 1'b0;
+    end else begin
+      head_valid_q <= word_ready | (head_valid_q & ~head_pop);
+      if (head_load) begin
+        rd_ptr  <= rd_ptr + 1'b1;
+        rd_gray <= binary_to_gray(rd_ptr + 1'b1);
+      end
     end
   end
 
-  assign head_flush  = storage_word.flush;
-  assign head_guide  = storage_word.guide;
-  assign head_tile_x = storage_word.tile_x;
-  assign head_tile_y = storage_word.tile_y;
-  assign head_beat   = storage_word.beat;
-  assign head_data   = storage_word.data;
+  // The head mux selects from registered one-hot copies of the read
+  // pointer's entry index, which advance with the pointer.
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : g_select
+    always_ff @(posedge clk_core) begin
+      if (!core_rst_n) begin
+        rd_select[c] <= DEPTH'(1);
+      end else if (head_load) begin
+        rd_select[c] <= {rd_select[c][DEPTH-2:0], rd_select[c][DEPTH-1]};
+      end
+    end
+  end
+
+  for (genvar b = 0; b < WORD_W; b++) begin : g_head_bit
+    logic [DEPTH-1:0] column;
+
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry_bit
+      assign column[e] = entry_word[e][b];
+    end
+
+    assign storage_word[b] = |(column & rd_select[b / SLICE_W]);
+  end
+
+  // The head register loads through a clock gate of its own.
+  clock_gate u_head_gate (
+    .clk         (clk_core),
+    .enable      (head_load),
+    .test_enable (scan_mode),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_q <= storage_word;
+  end
+
+  assign head_valid  = head_valid_q;
+  assign head_flush  = head_q.flush;
+  assign head_guide  = head_q.guide;
+  assign head_tile_x = head_q.tile_x;
+  assign head_tile_y = head_q.tile_y;
+  assign head_beat   = head_q.beat;
+  assign head_data   = head_q.data;
 
 endmodule

@@ -317,6 +317,7 @@ module sampler (
     .fill_rst_n  (fill_rst_n),
     .clk_core    (clk_core),
     .core_rst_n  (core_rst_n),
+    .scan_mode   (scan_mode),
     .fill_valid  (fill_valid),
     .fill_ready  (fill_ready),
     .fill_data   (fill_data),
