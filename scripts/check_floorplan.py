@@ -11,7 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--db", default=os.environ.get("CHECK_DB"))
 parser.add_argument("--targets", default=os.environ.get("CHECK_TARGETS"))
 parser.add_argument("--outline", default=os.environ.get("CHECK_OUTLINE"),
-                    help="the outline's derivation written by flow/floorplan/outline.py")
+                    help="the outline record written by flow/floorplan/outline.py")
 args = parser.parse_args()
 
 targets = json.load(open(args.targets))
@@ -57,12 +57,14 @@ outline = json.load(open(args.outline))
 start = outline["start_utilization_pct"]
 report("start utilization",
        abs(start - targets["start_utilization_pct"]) <= targets["start_utilization_tolerance_pct"],
-       f"{start}% from {outline['cell_area_um2']} um2 of synthesized cells and "
-       f"{outline['macro_area_um2']} um2 of macros, target {targets['start_utilization_pct']}%")
-report("outline from the derivation",
-       abs(um(core.dx()) - outline["side_um"]) < 1e-6 and abs(um(die.dx()) - outline["die_um"]) < 1e-6,
-       f"core {um(core.dx()):g} um and die {um(die.dx()):g} um, derived {outline['side_um']:g} "
-       f"and {outline['die_um']:g} um")
+       f"{start}% of the fixed {outline['side_um']:g} um core from {outline['cell_area_um2']} um2 of "
+       f"synthesized cells and {outline['macro_area_um2']} um2 of macros, frozen at "
+       f"{targets['start_utilization_pct']}% +/- {targets['start_utilization_tolerance_pct']}")
+report("fixed outline",
+       abs(um(core.dx()) - targets["core_um"]) < 1e-6 and abs(um(die.dx()) - targets["die_um"]) < 1e-6
+       and abs(outline["side_um"] - targets["core_um"]) < 1e-6,
+       f"core {um(core.dx()):g} um and die {um(die.dx()):g} um, fixed at {targets['core_um']:g} "
+       f"and {targets['die_um']:g} um")
 
 placed_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts())
 print(f"INFO utilization now {100 * placed_area / (core.dx() * core.dy()):.1f}% "
