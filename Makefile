@@ -77,7 +77,8 @@ $(call content,$(FILTER_PART_RESULTS)/1_2_yosys.v $(FILTER_PART_RESULTS)/1_synth
 $(FILTER_PART_STAGES)/floorplan.done: $(call content,$(FILTER_PART_RESULTS)/1_2_yosys.v \
     $(FILTER_PART_RESULTS)/1_synth.sdc $(FILTER_PART_COMMON) flow/filter_part/floorplan.mk \
     flow/filter_part/floorplan_targets.json flow/floorplan/outline.py \
-    flow/floorplan/post_floorplan.tcl flow/scan/scan_replace.tcl flow/filter_part/macro_place.tcl \
+    flow/floorplan/post_floorplan.tcl flow/scan/scan_replace.tcl flow/scan/scan_clock.tcl \
+    flow/filter_part/macro_place.tcl \
     flow/filter_part/macro_halo.tcl flow/filter_part/pdn.tcl flow/filter_part/pins.tcl)
 	$(OPENROAD) -python -exit flow/floorplan/outline.py --db $(FILTER_PART_RESULTS)/1_synth.odb \
 	  --targets flow/filter_part/floorplan_targets.json --site asap7sc7p5t --margin 1.08 \
@@ -91,7 +92,7 @@ $(call content,$(FILTER_PART_RESULTS)/2_floorplan.odb $(FILTER_PART_RESULTS)/2_f
 # Global placement and scan stitching
 $(FILTER_PART_STAGES)/gp.done: $(call content,$(FILTER_PART_RESULTS)/2_floorplan.odb \
     $(FILTER_PART_RESULTS)/2_floorplan.sdc $(FILTER_PART_COMMON) flow/filter_part/place.mk \
-    flow/place/post_global_place.tcl flow/scan/scan_stitch.tcl)
+    flow/place/post_global_place.tcl flow/scan/scan_stitch.tcl flow/scan/scan_clock.tcl)
 	$(ORFS_FILTER_PART) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	@mkdir -p $(@D) && touch $@
 

@@ -46,7 +46,7 @@ $(call content,$(SAMPLER_RESULTS)/1_2_yosys.v $(SAMPLER_RESULTS)/1_synth.sdc): \
 $(SAMPLER_STAGES)/floorplan.done: $(call content,$(SAMPLER_RESULTS)/1_2_yosys.v \
     $(SAMPLER_RESULTS)/1_synth.sdc $(SAMPLER_PART_LEF) $(SAMPLER_COMMON) flow/sampler/floorplan.mk flow/sampler/floorplan_targets.json \
     flow/floorplan/outline.py flow/sampler/pin_order.txt flow/sampler/pins.tcl \
-    flow/scan/scan_replace.tcl flow/sampler/macros.tcl flow/sampler/macro_halo.tcl \
+    flow/scan/scan_replace.tcl flow/scan/scan_clock.tcl flow/sampler/macros.tcl flow/sampler/macro_halo.tcl \
     flow/sampler/pdn.tcl)
 	$(OPENROAD) -python -exit flow/floorplan/outline.py --db $(SAMPLER_RESULTS)/1_synth.odb \
 	  --targets flow/sampler/floorplan_targets.json --site asap7sc7p5t --margin 1.08 \
@@ -59,7 +59,7 @@ $(call content,$(SAMPLER_RESULTS)/2_floorplan.odb $(SAMPLER_RESULTS)/2_floorplan
 
 # Global placement, scan stitching, repair and detailed placement
 $(SAMPLER_STAGES)/place.done: $(call content,$(SAMPLER_RESULTS)/2_floorplan.odb \
-    $(SAMPLER_RESULTS)/2_floorplan.sdc $(SAMPLER_COMMON) flow/sampler/place.mk flow/scan/scan_stitch.tcl \
+    $(SAMPLER_RESULTS)/2_floorplan.sdc $(SAMPLER_COMMON) flow/sampler/place.mk flow/scan/scan_stitch.tcl flow/scan/scan_clock.tcl \
     flow/sampler/repair_setup.tcl flow/sampler/region_members.tcl $(SAMPLER_PART_LIBS))
 	$(ORFS_SAMPLER) do-place
 	$(OPENROAD) -python -exit scripts/cell_mix.py --db $(SAMPLER_RESULTS)/3_place.odb \

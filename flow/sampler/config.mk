@@ -4,8 +4,10 @@ export PLATFORM = asap7
 
 SAMPLER_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
-# The partition's own files stay out, since its abstract stands in for it.
-export VERILOG_FILES = $(filter-out $(shell scripts/design_files.py designs/filter_part.json files), \
+# The partition's own files stay out, since its abstract stands in for it,
+# all but the clock gate wrapper, which the fill FIFO's entries use too.
+export VERILOG_FILES = $(filter-out $(filter-out rtl/clock_gate.sv, \
+  $(shell scripts/design_files.py designs/filter_part.json files)), \
   $(shell scripts/design_files.py design.json files))
 export SDC_FILE = $(SAMPLER_DIR)/func.sdc
 # The flow leaves scan_en and scan_mode free, so that the shift paths between

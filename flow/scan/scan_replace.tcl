@@ -116,8 +116,10 @@ if { [info exists ::env(SCAN_CHAINS)] } {
   }
 }
 
+source [file join [file dirname [info script]] scan_clock.tcl]
+
 # The clocks have no buffers yet, so each flop's clock pin is on the net of
-# its clock port.
+# its clock port or of a clock gate fed from it.
 set clock_flops [dict create]
 foreach clock [lsort -unique [dict values $chain_clocks]] {
   dict set clock_flops $clock {}
@@ -125,7 +127,7 @@ foreach clock [lsort -unique [dict values $chain_clocks]] {
 foreach inst $scan_flops {
   set clock {}
   if { ![dict exists $clock_flops {}] } {
-    set clock [[[$inst findITerm CLK] getNet] getName]
+    set clock [scan_clock_net $inst]
   }
   if { ![dict exists $clock_flops $clock] } {
     utl::error FLW 707 "[$inst getName] is clocked from $clock, which no chain takes"

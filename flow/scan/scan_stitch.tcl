@@ -20,6 +20,8 @@ if { [info exists ::env(SCAN_CHAINS)] } {
   }
 }
 
+source [file join [file dirname [info script]] scan_clock.tcl]
+
 set clock_flops [dict create]
 foreach clock [lsort -unique [dict values $chain_clocks]] {
   dict set clock_flops $clock {}
@@ -27,7 +29,7 @@ foreach clock [lsort -unique [dict values $chain_clocks]] {
 foreach inst $scan_flops {
   set clock {}
   if { ![dict exists $clock_flops {}] } {
-    set clock [[[$inst findITerm CLK] getNet] getName]
+    set clock [scan_clock_net $inst]
   }
   if { ![dict exists $clock_flops $clock] } {
     utl::error FLW 713 "[$inst getName] is clocked from $clock, which no chain takes"
