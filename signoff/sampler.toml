@@ -102,7 +102,7 @@ reason = "the Gray pointers' top bits, which synthesis keeps in the binary point
 [[crossing]]
 scheme = "qualified"
 from = ["u_fill_fifo.storage"]
-reason = "FIFO words, written in the fill domain and read through the head mux into core registers only once the synchronized write pointer shows them"
+reason = "the eight FIFO entries, each written in the fill domain through its own clock gate and copied through the head mux into the head register, whose clock gate opens only once the synchronized write pointer shows the entry"
 
 [[crossing]]
 scheme = "reset"
@@ -116,6 +116,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in[4]", "scan_in[5]", "scan_out[4]", "scan_out[5]"]
 stage = "layout"
 reason = "the flow swaps the top's flops, all but those of the synchronizers, for scan flops and stitches chains 4 (core) and 5 (fill) between these ports"
+
+# FILL PORT AT ONE BEAT A FILL CLOCK (release 1.1)
+# The lowest of the eight fill windows of the misses run, free and replacing
+# tap tiles at the four phases of clk_fill against clk_core, and the pixel
+# rate of the miss stream, as the fill FIFO depth change sets them.
+[[goal]]
+figure = "bench_fill_beats_per_kcycle"
+min = 990
+
+[[goal]]
+figure = "bench_miss_pixels_per_kcycle"
+min = 450
 
 # FAULTS
 # The routed database is named with make -o, so that make never tries to

@@ -94,11 +94,15 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_fill_fifo/u_rd
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_fill_fifo/u_core_alive_sync/first_stage*/D}]
 # A synchronizer's first stage samples an unrelated edge, so it has no hold check.
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_fill_fifo/u_core_alive_sync/first_stage*/D}]
-# A FIFO word is read only once the synchronized write pointer shows it, two
-# core edges after its write, so it is stable when the core registers behind
-# the head mux take it. One core period bounds the word's own skew.
+# The eight entries (u_fill_fifo/storage[0] to [7], each behind its own
+# clock gate) reach the core domain only through the head mux into the head
+# register, whose clock gate opens only once the synchronized write pointer
+# shows the entry, two core edges or more after its write. The word is
+# stable from then on, and one core period bounds its own skew.
 set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_fill_fifo/storage*}] -to [get_clocks clk_core]
-# The word is held stable across the read, so it has no hold check.
+# The entry is written again only after the read pointer, advanced at the
+# copy, has come back through the fill synchronizer, two fill edges or more
+# after the copy, so the path has no hold check.
 set_false_path -hold -from [get_cells {u_fill_fifo/storage*}] -to [get_clocks clk_core]
 
 # RESET INPUTS

@@ -82,11 +82,12 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_fill_fifo/u_rd
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins {u_fill_fifo/u_core_alive_sync/first_stage*/D}]
 # A synchronizer's first stage samples an unrelated edge, so it has no hold check.
 set_false_path -hold -from [get_clocks clk_core] -to [get_pins {u_fill_fifo/u_core_alive_sync/first_stage*/D}]
-# FIFO words reach the core registers behind the head mux only on their
+# FIFO words reach the head register behind the head mux only on its
 # functional inputs, which shifting does not use. One core period bounds
 # them as in func.
 set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_fill_fifo/storage*}] -to [get_clocks clk_core]
-# The word is held stable across the read, so it has no hold check.
+# The entries are rewritten only after their copy, as in func, so the path
+# has no hold check.
 set_false_path -hold -from [get_cells {u_fill_fifo/storage*}] -to [get_clocks clk_core]
 
 # RESET INPUTS
