@@ -258,6 +258,21 @@ and configuration packets). The sampler has no other programmable register,
 and no register can be read back. Port budgets are given in the same
 specification, section Timing budgets.
 
+Fill port acceptance
+~~~~~~~~~~~~~~~~~~~~
+
+The fill port takes one beat in every ``clk_fill`` cycle while
+``fill_valid`` is held high and the tiles are tap tiles whose slots are
+free, or valid with no readers left. This holds at every phase of
+``clk_fill`` against ``clk_core``. ``fill_ready`` is a register and falls
+only when the eight-entry fill FIFO would otherwise overrun, for example
+behind a beat 0 that waits for its slot, behind the ``fill_flush`` marker or
+when the tap and guide writes back up.
+
+Guide tiles are accepted at 625 beats per 1,000 fill cycles at most,
+because each guide beat takes two core cycles of bank writes. The port
+then holds ``fill_ready`` low in the cycles that the FIFO cannot cover.
+
 Where requests meet
 -------------------
 
@@ -318,7 +333,7 @@ Invalidate pair and traffic on both links
   the front end sends ahead of the ``fill_flush`` marker.
 * The packet waits at the issue stage, and the requests behind it wait.
 * The marker waits at the head of the fill FIFO, and the beats behind it
-  wait. Once the four FIFO entries are full, ``fill_ready`` falls.
+  wait. Once the eight FIFO entries are full, ``fill_ready`` falls.
 * Either half can arrive first. The pair retires in one cycle, when both
   halves are waiting and no slot is busy, and all 16 valid bits are cleared
   in that cycle.

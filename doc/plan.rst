@@ -361,7 +361,9 @@ pass has returned ``rd_done`` for it. For the guide cache it lasts until the
 pass's guide read has been made, two cycles after issue.
 
 A replacing beat 0 waits until its slot is not busy, and no pass that needs
-that slot issues while the beat waits.
+that slot issues while the beat waits. It holds the slot's wait flag for at
+least one cycle before it goes, since issue sees the flag in the cycle in
+which the beat tests busy.
 
 Invalidate pair
 ~~~~~~~~~~~~~~~
@@ -512,8 +514,65 @@ Clocks and resets
      - 100 MHz
      - fill port registers and the write side of the fill FIFO
 
-The fill FIFO has four entries and Gray-coded pointers, synchronized by two
-flip-flop stages in each direction behind a synchronizer wrapper.
+The fill FIFO has eight entries of 279 bits and 4-bit Gray-coded pointers,
+synchronized by two flip-flop stages in each direction behind a
+synchronizer wrapper. Each entry is written through a clock gate of its
+own. A prefetch head register in the core domain copies the oldest entry
+when it is empty or being popped, and the read pointer advances at that
+copy, so an entry is free as soon as it has been copied. Fill control
+decides from the head register. The head mux selects with registered
+one-hot copies of the read pointer's entry index, four copies of eight bits
+for about 70 gates each.
+
+Fill FIFO depth
+~~~~~~~~~~~~~~~
+
+An entry can take a new beat only after a round trip through both domains.
+At 1.0 ns for ``clk_core`` and 1.25 ns for ``clk_fill`` it takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edges
+     - time from the handshake
+   * - port register, then the write of the entry and the write pointer
+     - one fill edge
+     - 1.25 ns
+   * - write pointer through the two ``clk_core`` synchronizer stages
+     - first core edge after the write, then one more
+     - 2.25 to 3.25 ns
+   * - copy into the head register, read pointer advances
+     - the next core edge
+     - 3.25 to 4.25 ns
+   * - read pointer through the two ``clk_fill`` synchronizer stages
+     - first fill edge after the copy, then one more
+     - 5.0 or 6.25 ns
+   * - ``fill_ready`` register, then the handshake that reuses the entry
+     - two fill edges
+     - 7.5 or 8.75 ns
+
+The round trip R is therefore 6 or 7 fill cycles. The first core edge
+after the write falls 0 to 1 ns after it, and the phase of the two clocks
+moves by 0.25 ns every fill cycle, so both values are common in a stream.
+``fill_ready`` counts the entries in use, the beat in the port register and
+the beat that may be taken in the same cycle, and stays high while that
+count is at most seven. A stream at one beat per fill cycle keeps R - 1
+beats counted, so it needs a depth of at least R.
+
+A tap tile that replaces a valid slot holds its beat 0 in the head register
+for at least one more core cycle, while it holds the slot's wait flag.
+The beat behind it can then be copied one core cycle late, which gives that
+beat a round trip of up to 8 fill cycles at the worst phase. Eight entries
+therefore cover the free-slot stream with one entry to spare and the
+replacing stream exactly. Seven usable entries lose one beat in a replacing
+window, which the ``misses`` run shows (984 per 1,000 fill cycles in a trial
+copy). The Gray pointers need a power of two, and the locked reset sweep
+covers a FIFO of up to eight entries, so the depth is eight.
+
+With the depth at four the port took 594 to 611 beats per 1,000 fill
+cycles. Guide tiles stay at 625 beats per 1,000 fill cycles at most, held
+by their two-cycle bank writes, whatever the depth.
 
 Both resets are active low and assert asynchronously. A reset of either
 domain resets the whole sampler: the request pipeline, the issue queue, both
@@ -620,8 +679,8 @@ and synchronizers are instantiated only through their wrappers
      - two flip-flop stages for each bit
    * - ``fill_fifo``
      - ``clk_fill`` and ``clk_core``
-     - fill port registers, ``fill_ready``, the four-entry FIFO with Gray
-       pointers
+     - fill port registers, ``fill_ready``, the eight-entry FIFO with Gray
+       pointers, gated entries and the prefetch head register
    * - ``fill_control``
      - ``clk_core``
      - beat rules at the FIFO head, tags and valid bits of all 16 slots, tap
