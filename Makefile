@@ -225,6 +225,16 @@ scan-sim-sampler:
 	  --report $(SAMPLER_WORK)/reports/asap7/sampler/base/scan_chains.txt \
 	  $(SCAN_SIM_MODELS) --work $(SCAN_SIM_WORK)/sampler
 
+# Round trip of the fill FIFO, measured on fill_fifo alone in Verilator over
+# a sweep of clock phases and head holds (tb/README.rst, Fill FIFO round trip).
+# FIFO_ROUND_TRIP_ARGS passes options to the runner, e.g. --plusargs +usable=7.
+FIFO_ROUND_TRIP_WORK ?= build/fifo_round_trip
+FIFO_ROUND_TRIP_ARGS ?=
+
+.PHONY: fifo-round-trip
+fifo-round-trip:
+	scripts/fifo_round_trip.py --work $(FIFO_ROUND_TRIP_WORK) $(FIFO_ROUND_TRIP_ARGS)
+
 # Four-state simulation of the RTL through reset
 XSIM_WORK ?= build/xsim
 
