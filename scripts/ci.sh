@@ -30,6 +30,7 @@ step cases-current python3 model/gen_cases.py --check
 step sampler-function signoff run signoff/sampler.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" \
   --out build/ci/sampler_function
 step reset-x make xsim
+step fifo-round-trip make fifo-round-trip
 step filter_part-function signoff run signoff/filter_part.toml --only "${CI_PART_CHECKS:-lock,design,bench,mutants,coverage}" \
   --out build/ci/filter_part_function
 

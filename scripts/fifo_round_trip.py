@@ -1,38 +1,5 @@
 #!/usr/bin/env python3
-"""Round trip and depth margin of the fill FIFO, measured on fill_fifo alone.
-
-Builds tb/fill_fifo_tb.sv with rtl/fill_fifo.sv in Verilator, then runs one
-case for each head hold H and each phase offset of clk_fill against clk_core
-(clk_fill's first rising edge delayed by 0 to 4975 ps in 25 ps steps, the
-whole 5 ns common period of 1.0 and 1.25 ns), and each tile shift S = 0 to
-3 (beat n of the stream is beat (n + S) % 32 of its tile). In each case
-fill_valid is held high, the head pops in every core cycle in which it is
-valid, and beat 0 of every 32-beat tile waits H extra core cycles at the
-head. At one beat a fill cycle, four fill cycles are five core cycles, so
-every beat 0 of a run meets the clocks at the same phase, and the shifts
-put it at each of the four fill cycles of that pattern; the runner counts
-the beat-0 phases that the sweep reached.
-
-Definitions (counted in rising clk_fill edges):
-  acceptance  handshakes in the window of 2048 fill cycles that follows a
-              warm-up of 16 fill cycles from the first handshake, per 1000
-              fill cycles, rounded down.
-  stalls      fill edges from the first handshake to the window's end,
-              warm-up included, with fill_valid high and no beat taken.
-  committed   dut.committed sampled at each fill edge of the window (the
-              value that the ready register takes at that edge).
-  round trip  of a beat taken at handshake edge S: R + 2 - S, where R is the
-              fill edge at which dut.rd_gray_fill first shows the beat's
-              entry released; R + 1 is the edge of the ready register and
-              R + 2 the first handshake that can use the entry. Taken over
-              every beat of the window.
-
-Fails when a case at H = 0 or H = 1 accepts fewer than 1000 beats per 1000
-fill cycles or stalls at all, when the sweep of such a hold misses a beat-0
-phase, when a data check fails, or when a case does not end cleanly.
---plusargs passes bad inputs to every case (for example +pop_every=2 or
-+usable=7) to show that the check fails.
-"""
+"""Sweeps the fill FIFO unit bench over clock phases and head holds."""
 import argparse
 import os
 import re
@@ -69,7 +36,7 @@ def build(work, timeout):
     if verilator is None:
         fail("verilator is not on PATH")
     obj = work / "obj"
-    command = [verilator, "--binary", "--timing", "-j", str(os.cpu_count() or 2), "-Wno-fatal",
+    command = [verilator, "--binary", "--timing", "-j", "4", "-Wno-fatal",
                "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--top-module", "fill_fifo_tb", "-Mdir", str(obj),
                "-o", "sim", *[str(ROOT / source) for source in SOURCES]]
     print("run:", " ".join(command))
@@ -120,7 +87,7 @@ def main():
     parser.add_argument("--step-ps", type=int, default=25, help="offset step over the 5 ns common period")
     parser.add_argument("--shifts", type=int, nargs="+", default=[0, 1, 2, 3], help="tile shifts S")
     parser.add_argument("--plusargs", nargs="*", default=[], help="extra plusargs for every case")
-    parser.add_argument("--jobs", type=int, default=os.cpu_count() or 2)
+    parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300)
     args = parser.parse_args()
     for plusarg in args.plusargs:

@@ -48,6 +48,7 @@ step sampler-signoff verdict build/signoff/sampler signoff/sampler.toml
 step flat-timing make flat-timing
 step targets make check-targets
 step reset-x make xsim
+step fifo-round-trip make fifo-round-trip
 step withdrawn-shape make check-withdrawn
 step filter_part-floorplan make check-floorplan-filter_part FILTER_PART_CHECK_DB=$results/6_final.odb
 step sampler-floorplan make check-floorplan-sampler SAMPLER_CHECK_DB=$top_results/6_final.odb

@@ -1,53 +1,7 @@
-// Unit bench of fill_fifo alone: streams beats through the FIFO at one
-// clock phase and measures its acceptance, the largest `committed` count and
-// the round trip of every beat. scripts/fifo_round_trip.py runs it over a
-// sweep of phases and head holds (make fifo-round-trip).
-//
-// Plusargs:
-//   +offset_ps=N   clk_fill's first rising edge N ps after clk_core's (0)
-//   +hold=H        beat 0 of every tile of 32 beats stays H extra core cycles
-//                  in the head register before its pop (0)
-//   +pop_every=N   the head may pop only in every Nth core cycle (1); a bad
-//                  input for the runner's failure check
-//   +usable=N      force the fill side's occupancy up by 8 - N, so that only
-//                  N entries are usable (8); a bad input as well
-//   +tile_shift=S  beat n is beat (n + S) % 32 of its tile (0), so that the
-//                  tiles start at another fill cycle against the clocks
-//   +warmup=N      fill cycles from the first handshake to the window (16,
-//                  about two round trips, so that the tile boundaries after
-//                  the stream's first beat all lie in the window)
-//   +window=N      fill cycles measured (2048, 64 tiles)
-//
-// Definitions, all counted in rising clk_fill edges:
-//   acceptance   handshakes (fill_valid & fill_ready at a fill edge) at the
-//                window's edges, times 1000 over the window's length, rounded
-//                down. fill_valid is high at every edge of the window.
-//   stalls       fill edges from the first handshake to the window's end at
-//                which fill_valid is high and no beat is taken; the warm-up
-//                counts too, since a stall there moves the tiles against the
-//                clocks and can hide a bad phase from the window.
-//   beat-0 phase ps from the last rising clk_core edge to the handshake of
-//                a beat 0 of the window, lowest and highest.
-//   committed    dut.committed sampled at each fill edge of the window, the
-//                value that ready_q takes at that edge.
-//   round trip   of a beat taken at handshake edge S: let R be the fill edge
-//                at which dut.rd_gray_fill first shows its entry released
-//                (the read pointer past it). ready_q takes the freed entry
-//                into account at edge R + 1, and a handshake can use the
-//                entry at edge R + 2. The round trip is R + 2 - S. The bench
-//                samples rd_gray_fill before each edge's update, so the
-//                first edge K whose sampled value shows the release is R + 1
-//                and the round trip is K + 1 - S. Every beat taken in the
-//                window is counted.
-//
-// Every input is driven with nonblocking assignments at the rising edge of
-// its own clock, and head_pop is combinational from head_valid and bench
-// registers updated the same way, so nothing races the DUT's flops or its
-// clock gates.
+// Unit bench of the fill FIFO that measures its acceptance and round trip.
 `timescale 1ps / 1ps
 
-// Behavioral model of the kit's integrated clock gate: a latch that is
-// transparent while CLK is low holds ENA | SE, and GCLK = CLK & latched.
+// ICG model, latch transparent while CLK is low
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
@@ -128,8 +82,7 @@ module fill_fifo_tb;
   );
 
   // BEAT CONTENTS
-  // Every field of beat n is a function of n, and the data's eight lanes
-  // differ, so a wrong entry, a lane from another entry or a stale word shows.
+  // The eight data lanes differ, so a lane from another entry shows.
   function automatic logic [255:0] beat_data(input int unsigned n);
     logic [255:0] word;
     for (int lane = 0; lane < 8; lane++) begin
@@ -148,7 +101,6 @@ module fill_fifo_tb;
   endfunction
 
   // CLOCKS
-  // clk_core rises at 500 ps + k ns, clk_fill at 500 ps + offset + k * 1.25 ns.
   initial begin
     #(CORE_HALF_PS);
     forever begin
@@ -198,8 +150,7 @@ module fill_fifo_tb;
   logic [3:0]  rd_now;
   int          committed_now;
   int          rt;
-  // phase of the window's beat-0 handshakes against clk_core: ps after the
-  // last rising clk_core edge (0 = the edges coincide)
+  // beat 0 handshakes, ps after the last clk_core edge
   int          beat0_phase;
   int          beat0_phase_min = 9999;
   int          beat0_phase_max = -1;
@@ -249,7 +200,7 @@ module fill_fifo_tb;
         fill_flush  <= sent[1];
       end
 
-      // The value sampled here was set at the previous edge R = edge_now - 1.
+      // The pointer sampled here changed at the previous edge, R.
       rd_now = gray_to_binary(dut.rd_gray_fill);
       released += 32'(4'(rd_now - rd_seen));
       rd_seen = rd_now;
@@ -326,9 +277,8 @@ module fill_fifo_tb;
   end
 
   // FEWER USABLE ENTRIES
-  // Counting 8 - N phantom entries in the occupancy makes ready_q fall at
-  // committed > N - 1, as a FIFO of N entries would. The forced value is a
-  // bench variable, and the fill side checks it at every edge.
+  // A force written as an expression stopped following rd_gray_fill, so
+  // the forced occupancy is a bench variable, checked at every fill edge.
   logic [3:0] occupancy_forced;
 
   always @* begin
@@ -356,9 +306,7 @@ module fill_fifo_tb;
       $display("BENCH FAIL bad plusargs");
       $finish;
     end
-    // Both resets are held for eight cycles of their own clock and released
-    // at a falling edge, the core first, so that the synchronizers and
-    // pointers start clean.
+    // resets, eight cycles each
     fork
       begin
         repeat (8) @(negedge clk_core);
@@ -374,7 +322,7 @@ module fill_fifo_tb;
         wait (fill_done);
       end
       begin
-        // watchdog: the whole run is a few thousand fill cycles
+        // watchdog
         #((64'(warmup) + 64'(window) + 64'(DRAIN_CYCLES) + 64'd1000) * 64'd2500);
         $display("BENCH FAIL watchdog: sent %0d popped %0d", sent, popped);
         $finish;
