@@ -45,6 +45,9 @@ It does not model, so its fill and reset timing is an estimate only:
 * the exact synchronizer timing of the fill FIFO (a beat becomes visible two
   core edges after the fill edge that writes it, and fill_ready sees reads two
   fill edges late) and the exact phase of clk_fill;
+* the prefetch head register: the model frees one of its eight entries at
+  the pop, where the RTL frees it at the copy into the head register a
+  cycle or more earlier, so its fill_ready is the more cautious;
 * when the testbench's fill side sees a req_issued pulse, taken as two core
   cycles after the issue;
 * reset, the reset synchronizers and the start-up of req_ready and fill_ready;
