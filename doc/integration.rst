@@ -154,12 +154,14 @@ points at a fill stream that broke off or arrived out of order.
 Fill port rate
 --------------
 
-Each 256-bit fill beat passes a port register into a four-entry FIFO with
-Gray-coded pointers, which carries it into ``clk_core``. The FIFO had eight
-entries in the first synthesis of the top, and it was cut to four to bring
-the top's own logic under its cell budget (Elecampane-TU sampler
-specification, section Size). An entry holds 279 bits, so four more entries would cost about 1,100
-flip-flops. The ``misses`` bench run measures the rate at the port.
+Each 256-bit fill beat passes a port register into an eight-entry FIFO with
+Gray-coded pointers, which carries it into ``clk_core``. An entry holds 279
+bits and is written through its own clock gate. A prefetch head register in
+the core domain copies the oldest entry, and the entry is free from that
+copy on. Release 1.0 had four entries. They had been cut from eight to meet
+the top's first cell estimate, and the port then took only about 600 beats
+per 1,000 fill cycles. The ``misses`` bench run measures the rate at the
+port.
 
 .. list-table:: Measured in the ``misses`` run at 1.0 and 1.25 ns, seed 1
    :header-rows: 1
@@ -168,14 +170,14 @@ flip-flops. The ``misses`` bench run measures the rate at the port.
      - value
      - conditions
    * - fill acceptance
-     - 594 beats per 1,000 ``clk_fill`` cycles, the lowest of eight
-       windows (63 beats in 106 cycles), 475 M beats/s
+     - 1,000 beats per 1,000 ``clk_fill`` cycles in every one of eight
+       windows (64 beats in 63 cycles), 800 M beats/s
      - ``fill_valid`` held high over two tap tiles a window, four windows
        into empty slots and four into valid slots with no readers left,
        each kind starting at the four phases of ``clk_fill`` against
        ``clk_core``
    * - pixel rate of a miss-heavy stream
-     - 432 pixels per 1,000 ``clk_core`` cycles
+     - 456 pixels per 1,000 ``clk_core`` cycles
      - 768 quads whose tiles are replaced under the front end's rule, against
        500 on hits at ``TAPS`` = 2
 
@@ -187,51 +189,46 @@ flip-flops. The ``misses`` bench run measures the rate at the port.
      - valid slots, phases 0 to 3
      - lowest
      - miss stream, pixels per 1,000 cycles
-   * - four entries, as released
+   * - four entries, release 1.0 (run ``bench-2``)
      - 611, 605, 605, 605
      - 594, 600, 600, 605
      - 594
      - 432
-   * - eight entries, a trial of the RTL only
+   * - eight gated entries and prefetch head, release 1.1 (run
+       ``bench-3``)
+     - 1,000 in each
+     - 1,000 in each
+     - 1,000
+     - 456
+   * - eight plain entries, a trial of the RTL only
      - 1,000 in each
      - 1,000 in each
      - 1,000
      - 458
 
-The released figures come from ``signoff run`` of both levels with the bench,
-mutants and coverage (run ``bench-2``). The trial widens the released FIFO
-to eight entries and 4-bit pointers and nothing else. It was simulated in a
-scratch copy with the same bench and is not part of the design. At seeds 2
-to 4 the released windows give 594 as well and the trial 1,000 in every
-window. The lowest window lies 11 below the figure of 605 that one window
-at one phase gave before, because a tile that replaces a valid slot spends
-one more core cycle on its beat 0.
+Seeds 2 to 4 give the same windows in both releases. The sign-off
+configuration of the top holds the release 1.1 figures to at least 990
+beats and 450 pixels. The miss stream is 2 pixels per 1,000 cycles below
+the plain trial. We put that down to the head register, through which fill
+control sees each beat one core cycle later, but have not measured it
+apart.
 
-The FIFO cannot take a beat in every fill cycle, because an entry is free
-again only once its pop has crossed back. One entry's round trip is:
+An entry is free again only after a round trip through both domains. The
+plan derives it in its section Fill FIFO depth: 6 or 7 fill cycles for a
+free-slot tile, and up to 8 behind a beat 0 that waits one core cycle for a
+valid slot. Eight entries cover the first with one entry to spare and the
+second exactly. The unit bench of the FIFO measures both over a sweep of
+clock phases (``make fifo-round-trip``), and it keeps one beat a fill cycle
+for a beat 0 held up to two core cycles. A stream whose beat 0 waits longer
+for its slot loses beats, as it does when the slot is still busy.
 
-* one fill cycle from the handshake to the write, since the beat passes the
-  port register,
-* two or three fill cycles from the write to the first fill edge after the
-  pop, which takes the write pointer's two synchronizer edges and a third
-  core edge for the pop (2 to 3 ns),
-* three fill cycles from that edge to the next handshake on the entry, for
-  the read pointer's second synchronizer edge, the ``fill_ready`` register
-  and the transfer.
-
-This gives 6 or 7 fill cycles, depending on where the core edges fall
-against the fill edges. That phase moves by 0.25 ns every fill cycle, so
-both counts are equally common. With four entries the port takes 4 beats in 6.5 cycles on average, 615 per 1,000,
-and the windows measure 594 to 611. To take one beat every fill cycle, the FIFO needs
-an entry for each cycle of the round trip, 7 at these clocks, which the Gray
-pointers round up to 8 entries.
-
-At 600 a tile of 32 beats takes about 53 fill cycles (66 ns) in place of
-32 (40 ns). A guide beat needs two core cycles for its bank writes, so guide tiles
-are held to 625 beats per 1,000 fill cycles by the core side as well. The
-miss-heavy stream runs 14% below the hit rate. We have not separated how
-much of that comes from the fill rate and how much from passes waiting for
-tiles under the replacement rule.
+Guide tiles stay at 625 beats per 1,000 fill cycles at most, because a
+guide beat needs two core cycles for its bank writes. The depth does not
+change that. At 1,000 beats per 1,000 cycles a tap tile of 32 beats takes
+32 fill cycles (40 ns), against about 53 cycles (66 ns) with four entries.
+The miss-heavy stream runs 9% below the hit rate, against 14% before. We
+have not separated how much of the rest comes from passes waiting for tiles
+under the replacement rule.
 
 Pin order
 ---------

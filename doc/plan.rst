@@ -1068,6 +1068,19 @@ core of about 326 um. Sign-off compares the synthesized count with the planned s
 in the locked limits, 52,000 cells for ``filter_part`` and 32,000 for
 ``sampler``, and fails a count above 1.5 times that size.
 
+Release 1.1 restores the eight-entry fill FIFO, written through clock gates
+and read through a prefetch head register. The top then synthesizes to
+27,105 cells, 3,940.7 um2 of cells and 7,125 flops, against 27,953 cells,
+3,683.3 um2 and 5,689 flops in release 1.0 (run ``synth-top-3``). The
+gated entries need no hold muxes and the head mux is an AND-OR of one-hot
+selects, so the count falls although 1,436 flops are added. Eight plain
+entries had given 34,344 cells (run ``trial-fifo8-synth``). The planned size
+of the top's own logic is therefore about 27,000 cells, not 16,000, and the
+whole sampler about 4 x 24,800 + 27,100 = 126,300 cells at synthesis. Both
+outlines are now fixed in the flow at the values frozen at release 1.0, a
+320.22 um die with a 318.06 um core at the top and a 107.46 um die at the
+partition, so the top starts at 52.33% of its core instead of 52%.
+
 The withdrawn 256x128 shape is removed from the platform copy that the flow
 builds, and no netlist of either level may name it.
 
