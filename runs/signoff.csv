@@ -1,9 +1,9 @@
 name,figure,value
 filter_part,bench_cycles,9502
-filter_part,bench_fill_beats_per_kcycle,594
+filter_part,bench_fill_beats_per_kcycle,1000
 filter_part,bench_hit_latency_cycles,29
 filter_part,bench_hit_pixels_per_kcycle,500
-filter_part,bench_miss_pixels_per_kcycle,432
+filter_part,bench_miss_pixels_per_kcycle,456
 filter_part,bench_taps_per_cycle,2
 filter_part,cell_area_um2,3572.83
 filter_part,core_area_um2,11088.1
@@ -18,10 +18,10 @@ filter_part,synth_cells,24805
 filter_part,timed_endpoints,14584
 filter_part,wire_length_um,141315
 sampler,bench_cycles,9502
-sampler,bench_fill_beats_per_kcycle,594
+sampler,bench_fill_beats_per_kcycle,1000
 sampler,bench_hit_latency_cycles,29
 sampler,bench_hit_pixels_per_kcycle,500
-sampler,bench_miss_pixels_per_kcycle,432
+sampler,bench_miss_pixels_per_kcycle,456
 sampler,bench_taps_per_cycle,2
 sampler,cell_area_um2,5108.69
 sampler,core_area_um2,101162
