@@ -17,7 +17,8 @@ ORFS_SAMPLER = $(ORFS) DESIGN_CONFIG=flow/sampler/config.mk WORK_HOME=$(SAMPLER_
 .PHONY: synth-sampler floorplan-sampler place-sampler
 synth-sampler: $(SAMPLER_STAGES)/synth.done
 floorplan-sampler: $(SAMPLER_STAGES)/floorplan.done
-place-sampler: $(SAMPLER_STAGES)/place.done $(SAMPLER_WORK)/place_timing.rpt
+place-sampler: $(SAMPLER_STAGES)/place.done $(SAMPLER_WORK)/place_timing.rpt \
+  $(SAMPLER_WORK)/sampler_placed.png
 
 $(call content,$(SAMPLER_PART_FILES)): $(SAMPLER_PART_FILES)
 
@@ -74,6 +75,10 @@ $(SAMPLER_WORK)/place_timing.rpt: $(call content,$(SAMPLER_RESULTS)/3_place.odb 
     flow/sampler/func.sdc flow/sampler/placed_timing.tcl)
 	$(ORFS_SAMPLER) run RUN_SCRIPT=flow/sampler/placed_timing.tcl \
 	  RUN_LOG_NAME_STEM=3_timing REPORT_DB=3_place REPORT_FILE=$@
+
+$(SAMPLER_WORK)/sampler_placed.png: $(call content,$(SAMPLER_RESULTS)/3_place.odb scripts/layout_image.tcl)
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(SAMPLER_RESULTS)/3_place.odb IMAGE_FILE=$@ \
+	  $(OPENROAD) -exit scripts/layout_image.tcl
 
 # Clock tree, routing and finishing
 .PHONY: cts-sampler route-sampler final-sampler
