@@ -76,9 +76,12 @@ $(SAMPLER_WORK)/place_timing.rpt: $(call content,$(SAMPLER_RESULTS)/3_place.odb 
 	$(ORFS_SAMPLER) run RUN_SCRIPT=flow/sampler/placed_timing.tcl \
 	  RUN_LOG_NAME_STEM=3_timing REPORT_DB=3_place REPORT_FILE=$@
 
-$(SAMPLER_WORK)/sampler_placed.png: $(call content,$(SAMPLER_RESULTS)/3_place.odb scripts/layout_image.tcl)
-	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(SAMPLER_RESULTS)/3_place.odb IMAGE_FILE=$@ \
-	  $(OPENROAD) -exit scripts/layout_image.tcl
+# The placed picture is drawn at 2,000 pixels, so that the cells show, and
+# scaled to 1,000 with ImageMagick.
+$(SAMPLER_WORK)/sampler_placed.png: $(call content,$(SAMPLER_RESULTS)/3_place.odb flow/sampler/placed_image.tcl)
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(SAMPLER_RESULTS)/3_place.odb IMAGE_FILE=$(@:.png=_full.png) \
+	  $(OPENROAD) -exit flow/sampler/placed_image.tcl
+	convert $(@:.png=_full.png) -resize 1000x1000 $@
 
 # Clock tree, routing and finishing
 .PHONY: cts-sampler route-sampler final-sampler
