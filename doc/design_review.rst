@@ -88,11 +88,14 @@ commit 1bc2922).
        half goes beside the row read, and a replacement waits only for the
        readers of its own slot.
      - ``misses`` run against the model (results pass) and its measured
-       figures (run ``bench-2``): 594 fill beats per 1,000 fill cycles at
-       the lowest of eight windows with ``fill_valid`` held high, below one a
-       cycle because the four-entry FIFO's pointer round trip takes 6 or 7
-       fill cycles, and 432 pixels per 1,000 cycles on the miss stream,
-       14% below the hit rate
+       figures. With the four-entry FIFO of release 1.0 (run ``bench-2``)
+       the port took 594 fill beats per 1,000 fill cycles at the lowest of
+       eight windows with ``fill_valid`` held high, because the pointer
+       round trip takes 6 or 7 fill cycles, and the miss stream gave 432
+       pixels per 1,000 cycles, 14% below the hit rate. With eight entries
+       in release 1.1 (run ``bench-3``) every window takes 1,000 and the
+       miss stream gives 456, 9% below the hit rate, against goals of 990
+       and 450
    * - R8
      - The plan's own inputs give 86,900 um2 and 295 um a side, not 298 um.
        At 298 um the start utilization is 50.9%, below 52%.
@@ -305,9 +308,11 @@ The RTL, constraints and flow stay as released until the change itself.
        fixed core, the entries are written through clock gates so the
        storage needs no hold muxes, and the planned size is restated from
        the change's first synthesis.
-     - run ``trial-fifo8-synth`` (the failing case), and the die-area
-       goal of both levels and the outline record after synthesis, in
-       release 1.1
+     - run ``trial-fifo8-synth`` (the failing case). In release 1.1 the
+       die-area goal of both levels (102,541 and 11,548 um2) and the fixed
+       outline and start utilization of the floorplan check: 52.33% of the
+       fixed core from 27,105 synthesized cells (run ``synth-top-3``),
+       against the 52% at which the outline was frozen
    * - R11
      - A head register that reloads each cycle from the entry at the read
        pointer holds the popped word for one cycle after each pop, so a
@@ -323,10 +328,14 @@ The RTL, constraints and flow stay as released until the change itself.
        load, registered select bits with one-hot copies, and fill control
        deciding from the register.
      - fill windows of the ``misses`` run at both levels, into free and
-       valid slots at four phases, and the top's setup at SS, in release
-       1.1. A trial FIFO with seven of eight entries usable gave 984 per
-       1,000 in one replacing window, so the run shows a depth one entry
-       short.
+       valid slots at four phases: 1,000 in each (run ``bench-3``). The
+       FIFO's unit bench (``make fifo-round-trip``) over 200 clock offsets:
+       round trip at most 7 fill cycles, 8 behind a beat 0 held one core
+       cycle, and one beat a fill cycle for holds of up to two. A trial
+       FIFO with seven of eight entries usable gave 984 per 1,000 in one
+       replacing window, so the run shows a depth one entry short. The
+       top's setup at SS: the head register's path no longer binds (run
+       ``top-route-9``).
    * - R12
      - The reset sweep's first instant was a quarter core cycle after the
        first core edge after the anchor beat's offer, and the bench failed

@@ -351,6 +351,74 @@ constraints and flow of both levels are those of ``release-1``.
        6, the shift flat timing fault printing "unconstrained, none
        allowed". Mutants 29 of 30 and 20 of 20.
 
+Release 1.1 runs
+----------------
+
+These runs implement the eight-entry fill FIFO with its prefetch head
+register at the top, in a working build that started as a copy of the
+``release-1`` build folder. Only the top's RTL, constraints and flow
+changed. The partition's stages were not redone, except as the first row
+says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - result
+   * - part-stamps-1
+     - ``make gp-filter_part`` after the shared outline and scan scripts
+       changed (commits e3c639c and 728ec4a)
+     - The partition's floorplan and global placement ran again, and
+       ``2_floorplan.odb``, ``2_floorplan.sdc``, ``3_3_place_gp.odb`` and
+       the outline fragment came out byte for byte as in ``release-1``
+       (md5 448a7562, 28910f3f, 00ceab28). Their content stamps did not
+       change, so no later stage of the partition ran, and
+       ``make final-filter_part abstract-filter_part`` then ran none. The
+       views read by the top are those of ``release-1``.
+   * - synth-top-3
+     - ``make synth-sampler`` at commit 26b953a's RTL
+     - 27,105 cells (27,953 in ``release-1``), 3,940.7 um2 (3,683.3),
+       7,125 flops (5,689), SLVT 24.5%. Start utilization 52.33% of the
+       fixed 318.06 um core.
+   * - bench-3
+     - ``signoff run --only lock,design,bench,mutants,coverage -j 4
+       --record`` on both levels
+     - PASS at both levels. Fill windows 1,000 in each of eight (594 to 611
+       in ``bench-2``), 456 miss-stream pixels per 1,000 cycles (432).
+       Top mutants 29 of 30 and 20 of 20 (survivor
+       ``row_sequencer.sv:181``, as before), coverage 99.8% and 99.7%.
+       Partition 30 of 30, 20 of 20, 100% and 100%.
+   * - fifo-round-trip-1
+     - ``make fifo-round-trip`` (``tb/README.rst``, section Fill FIFO round
+       trip)
+     - PASS. Round trip at most 7 fill cycles with one entry to spare, 8
+       behind a beat 0 held one core cycle with none to spare, full rate
+       for holds up to two core cycles.
+   * - top-route-9
+     - ``make final-sampler`` from synthesis, 8 threads, 67 minutes
+     - Placed +59.9 ps (ideal clocks). Global route 0 overflow, +5.7 ps
+       setup and +8.0 ps hold after repair, the head register's clock
+       gate enable worst. Detailed route 0 violations. ECO 175 hold swaps,
+       then +23.7 ps setup and +2.2 ps hold in the flow's session. 36,960
+       cells placed, 5,664.5 um2.
+   * - signoff-top-3
+     - ``signoff run --only`` every group but ``drc``, ``-j 8 --record``,
+       on ``top-route-9``
+     - 27 groups passed. Setup +23.7 ps at SS, ``u_request_port/height[2]``
+       to ``u_issue_unit/corner_select[4]``. Hold +5.0 ps at FF,
+       ``fill_data[28]`` to ``u_fill_fifo/port_entry[28]``. 122.6 mW
+       (124.7), drop 1.32% VSS and 0.93% VDD. ``crossings`` failed on the
+       entry that named the FIFO words ``u_fill_fifo.storage``, since each
+       entry is now ``u_fill_fifo.storage[N].word``; with the name mended
+       it passed 6 of 6 in a run of its own. ``levels`` failed, since the
+       partition's last full run predates the new bench RTL.
+   * - flat-3
+     - ``make flat-timing`` on ``top-route-9`` with the ``release-1``
+       partition
+     - PASS in all four sessions, 0 unconstrained endpoints. Setup +22.3
+       ps at SS (inside the partition, as before), hold +5.0 ps at FF.
+
 The records of these runs are in ``first_synthesis.rst``,
 ``first_placement.rst``, ``partition_route.rst``, ``top_route.rst``, ``release.rst`` and
 ``flat_shift.rst``. The

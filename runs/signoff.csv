@@ -23,18 +23,18 @@ sampler,bench_hit_latency_cycles,29
 sampler,bench_hit_pixels_per_kcycle,500
 sampler,bench_miss_pixels_per_kcycle,456
 sampler,bench_taps_per_cycle,2
-sampler,cell_area_um2,5108.69
+sampler,cell_area_um2,5664.48
 sampler,core_area_um2,101162
 sampler,die_area_um2,102541
-sampler,excepted_endpoints,2732
+sampler,excepted_endpoints,1164
 sampler,exceptions,24
 sampler,hit_latency_margin,21
 sampler,hit_throughput_margin,0
-sampler,hold_slack_ns,0.003144
+sampler,hold_slack_ns,0.005009
 sampler,max_delays_ns,1
 sampler,period_ns,1
-sampler,power_mw,124.654
-sampler,setup_slack_ns,0.030578
-sampler,synth_cells,27953
-sampler,timed_endpoints,26137
-sampler,wire_length_um,368318
+sampler,power_mw,122.63
+sampler,setup_slack_ns,0.023684
+sampler,synth_cells,27105
+sampler,timed_endpoints,31891
+sampler,wire_length_um,385698

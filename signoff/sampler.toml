@@ -101,7 +101,7 @@ reason = "the Gray pointers' top bits, which synthesis keeps in the binary point
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fill_fifo.storage"]
+from = ["u_fill_fifo.storage[*].word"]
 reason = "the eight FIFO entries, each written in the fill domain through its own clock gate and copied through the head mux into the head register, whose clock gate opens only once the synchronized write pointer shows the entry"
 
 [[crossing]]
