@@ -145,6 +145,11 @@ command = "make xsim"
 says = "unknown control outputs"
 
 [[fault]]
+patch = "tests/faults/fifo_seven_entries.patch"
+command = "make fifo-round-trip"
+says = "FAIL fifo round trip"
+
+[[fault]]
 name = "partition_spef_truncated"
 build = "python3 tests/faults/strip_spef.py build/filter_part/results/asap7/filter_part/base/6_final.spef"
 command = "FLAT_MODE=func FLAT_CORNER=slow make flat-timing"
