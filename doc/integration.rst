@@ -110,7 +110,36 @@ the fill domain's. No chain crosses clocks. The flip-flops of the
 synchronizers and reset synchronizers are on no chain. Each level's flow
 lists the order of its chains in ``scan_chains.txt`` among its reports.
 
-The partitions hold 512 ``ICGx1_ASAP7_75t_R`` clock gates. In ``shift``
+.. list-table:: Scan chain lengths in flip-flops
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - release 1.0
+     - release 1.1
+   * - 0 and 2
+     - ``clk_core``
+     - 2,592
+     - 2,592
+   * - 1 and 3
+     - ``clk_core``
+     - 2,596
+     - 2,596
+   * - 4
+     - ``clk_core``
+     - 4,269
+     - 4,583
+   * - 5
+     - ``clk_fill``
+     - 1,402
+     - 2,520
+
+Chain 4 sets the shift time, at 4,583 shift cycles a pattern. The
+FIFO entries of release 1.1 are on chain 5 and the head register on chain
+4.
+
+The partitions hold 512 ``ICGx1_ASAP7_75t_R`` clock gates, and the top's
+fill FIFO 9 more, one for each entry and one for the head register. In ``shift``
 their SE pin is held at 1, which makes true the condition
 ``(ENA) + (!ENA * SE)`` of the kit's falling CLK to GCLK arc, and OpenSTA
 then disables the gate's rising arc, which has no condition. A flat timing

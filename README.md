@@ -19,51 +19,45 @@ the south partitions, and every port on the south edge.
 
 ## Status
 
-Release 1.0 is run `release-1`: one `make signoff` from an empty build
-folder at commit 6fd17e2, under the release bars (`runs/release.rst`).
+Release 1.1 is run `release-1.1`: one `make signoff` from an empty build
+folder at commit 42e0ec7, under the release bars (`runs/release_1_1.rst`).
+The previous release, 1.0, is run `release-1` at commit 6fd17e2
+(`runs/release.rst`) and stays buildable from that commit.
 
-- Closed: both levels end SIGNOFF PASS in `signoff run --release`
-  (`filter_part` with 30 checks passed, `sampler` with 31), with the
-  outline, hit latency and hit throughput goals met, nothing pending, and
-  every fault of the project's own checks planted and caught. Flat timing
-  across the hierarchy, check-targets, the four-state reset simulation, the
-  scan shift simulation of every chain, the floorplan and scan check of
-  both routed databases and the withdrawn-shape check pass.
+- Closed: both levels end SIGNOFF PASS in `signoff run --release`, with
+  the outline, hit latency, hit throughput and fill rate goals met, nothing
+  pending, the locked testbench unchanged, and every fault of the project's
+  own checks planted and caught. Flat timing across the hierarchy,
+  check-targets, the four-state reset simulation, the fill FIFO's unit
+  bench, the scan shift simulation of every chain, the floorplan and scan
+  check of both routed databases and the withdrawn-shape check pass.
 - Open: the items at the end of this file. None of them fails a check or a
-  locked limit, but the top's own logic is about twice its estimate.
+  locked limit.
 
-Release 1.0 stands at commit 6fd17e2. Since then only the testbench, the
-project's checks and the documents have changed. The RTL, constraints and
-flow of both levels are as released, and so is every figure of the
-physical design.
+Release 1.1 gives the fill FIFO the depth that its round trip needs, and
+changes only the top:
 
-- The reset sweep of each reset run now covers the anchor beat's whole path
-  through a fill FIFO of up to eight entries, from a fill period before its
-  handshake (64 instants over the three runs, against 36). The `misses`
-  run also measures fill acceptance in eight windows, into empty and into
-  valid slots at four clock phases, and gives the lowest (594 beats per
-  1,000 fill cycles, against 605 from one window). Run `bench-2`:
-  `signoff run --only lock,design,bench,mutants,coverage` passes at both
-  levels with mutants and coverage as in `release-1`.
-- Flat timing now times the 4,096 registers behind the partitions' clock
-  gates in `shift` as well, and fails on any unconstrained endpoint. Runs
-  `flat-shift-1` and `flat-shift-2`: 0 unconstrained endpoints in both
-  modes at SS and FF, every other figure as in `release-1`
-  (`runs/flat_shift.rst`). A new fault, `scan_in[4]` without its input
-  delay, makes it fail, and `signoff run --release` of the top at commit
-  94dd7e7 on the `release-1` build ends SIGNOFF PASS with 31 checks and
-  that fault caught among its six (run `signoff-top-2`).
-- A trial FIFO of eight entries, simulated and synthesized in a scratch copy
-  and not committed, passes every bench run with every fill window at
-  1,000 and 48 reset instants (`tb/README.rst`), and would grow the top's
-  die to 322.92 um with the flow's outline step as it stands (run
-  `trial-fifo8-synth`). Review findings R10 to R12 list what release 1.1,
-  which is to give the FIFO its depth, must change.
+- The FIFO has eight entries of 279 bits with 4-bit Gray pointers, each
+  entry written through its own clock gate, and a prefetch head register
+  that frees an entry at its copy. The fill port takes 1,000 beats per
+  1,000 fill cycles in every one of the eight windows of the `misses` run
+  (594 in release 1.0), and the miss-heavy stream gives 456 pixels per
+  1,000 cycles (432). Hit latency (29 cycles) and hit throughput (500) are
+  unchanged. The derivation is in the specification, section Fill FIFO
+  depth.
+- Both outlines are fixed in the flow at their frozen values. The top
+  starts at 52.33% of its 318.06 um core, with the same die, pins, bumps,
+  grid and macro places. The partition's RTL, constraints, flow and
+  database are those of release 1.0.
+- The FIFO's unit bench (`make fifo-round-trip`) measures its round trip
+  over 200 clock offsets: at most 7 fill cycles, with one entry to spare,
+  and 8 behind a beat 0 held one core cycle, with none to spare.
 
 ## Targets and measured results
 
-Every figure is from run `release-1` (commit 6fd17e2), except where
-another run is named. SRAM timing rests on
+Every figure is from run `release-1.1` (commit 42e0ec7), except where
+another run is named. The release 1.0 figure follows in parentheses where it
+moved. SRAM timing rests on
 the kit's typical-only fakeram views, and the top's own timing on the
 partitions' abstracts, so those figures are estimates. Flat timing reads
 both netlists with their SPEF.
@@ -76,22 +70,24 @@ both netlists with their SPEF.
 | mutants caught, all and control | 85% and 70% | partition 29 of 30 and 20 of 20 (30 of 30 with its own-port bench); top 29 of 30 and 20 of 20 |
 | line and branch coverage | 90% | partition 99.4% and 99.1% (100% with its own-port bench); top 99.8% and 99.7% |
 | `filter_part` setup at SS, hold at FF | 0 ps | +10.2 ps, +5.2 ps |
-| `sampler` setup at SS, hold at FF | 0 ps | +30.6 ps, +3.1 ps |
-| flat timing across the hierarchy | 0 ps in both modes at SS and FF | setup +22.3 ps at SS, hold +3.1 ps at FF; 0 unconstrained endpoints in both modes (runs `flat-shift-1`, `flat-shift-2`) |
-| slew, clock slew at TT | 227 ps, 60 ps | no pin over; 59.2 ps partition, 52.8 ps top |
+| `sampler` setup at SS, hold at FF | 0 ps | +23.7 ps, +5.0 ps (+30.6 ps, +3.1 ps) |
+| flat timing across the hierarchy | 0 ps in both modes at SS and FF | setup +22.3 ps at SS, hold +5.0 ps at FF (+3.1 ps); 0 unconstrained endpoints in both modes |
+| slew, clock slew at TT | 227 ps, 60 ps | no pin over; 59.2 ps partition, 47.0 ps top (52.8 ps) |
 | `filter_part` cells | about 26,000 | 24,805 synthesized, 26,891 routed |
-| `sampler` own cells | about 16,000 | 27,953 synthesized, 35,329 routed |
-| whole design | about 120,000 cells, 36 macros | 142,893 cells, 36 macros |
+| `sampler` own cells | about 16,000 | 27,105 synthesized, 36,960 routed (27,953 and 35,329) |
+| whole design | about 120,000 cells, 36 macros | 144,524 cells, 36 macros (142,893) |
 | die area at RTL freeze | at most 11,548 um2 and 102,541 um2 | 11,548 um2 (107.46 um square), 102,541 um2 (320.22 um square) |
-| start utilization | 54% partition, 52% top | 54.0%, 52.08% |
-| SLVT share | at most 35% at each level | 34.2% and 28.1% synthesized; 26.4% and 18.4% routed |
+| start utilization | 54% partition, 52% top, frozen with the outlines | 54.0%, 52.33% of the fixed core (52.08%) |
+| SLVT share | at most 35% at each level | 34.2% and 24.5% synthesized; 26.4% and 14.8% routed |
 | plain channels between partitions | at most 12 um | 4.476 um |
-| static IR drop | 0.5% partition, 2.0% top | 0.238% VSS and 0.215% VDD; 1.32% VSS and 0.94% VDD |
-| power on the `workload` run, TT | none stated | 24.56 mW a partition, 124.7 mW in all |
+| static IR drop | 0.5% partition, 2.0% top | 0.238% VSS and 0.215% VDD; 1.32% VSS and 0.93% VDD |
+| power on the `workload` run, TT | none stated | 24.56 mW a partition, 122.6 mW in all (124.7 mW) |
 | DRC, LVS | sign-off | clean at both levels |
-| scan shift through every chain | every chain | 4 of 4 partition chains, 6 of 6 top chains |
+| scan shift through every chain | every chain | 4 of 4 partition chains, 6 of 6 top chains; top chains 0 to 3 of 2,592 to 2,596 flops through the partitions, chain 4 (core) 4,583 (4,269), chain 5 (fill) 2,520 (1,402) |
 | withdrawn 256x128 shape | in no netlist | none |
-| fill port acceptance, `fill_valid` held high | none stated | 594 beats per 1,000 `clk_fill` cycles, the lowest of eight windows (run `bench-2`); 432 pixels per 1,000 cycles on a miss-heavy stream |
+| fill port acceptance, `fill_valid` held high | goal of release 1.1: at least 990 beats per 1,000 `clk_fill` cycles in the lowest of eight windows | 1,000 in every window (594) |
+| pixel rate of a miss-heavy stream | goal of release 1.1: at least 450 per 1,000 cycles | 456 (432) |
+| fill FIFO round trip, `make fifo-round-trip` | one beat a fill cycle with beat 0 held one core cycle | at most 7 fill cycles, 8 behind a held beat 0; full rate up to a hold of two core cycles |
 
 ## Sign-off and the project's checks
 
@@ -106,7 +102,8 @@ every stage is redone when its inputs' content changes.
 The project's own checks cover what the sign-off command does not measure:
 flat timing across the hierarchy in both modes at SS and FF
 (`make flat-timing`), the design targets (`make check-targets`), the
-four-state reset simulation in Icarus (`make xsim`), the scan shift
+four-state reset simulation in Icarus (`make xsim`), the fill FIFO's unit
+bench in Verilator (`make fifo-round-trip`), the scan shift
 simulation of every chain at both levels (`make scan-sim-filter_part`,
 `make scan-sim-sampler`), the floorplan and scan check
 (`make check-floorplan-filter_part`, `make check-floorplan-sampler`) and
@@ -121,6 +118,7 @@ failure line:
 | floorplan and scan check | a scan chain cut at its middle flop in the routed database (chain 0 of the partition, chain 4 of the top) |
 | scan shift simulation | the same cut in the partition |
 | four-state reset simulation | the request port's skid buffer count left without reset |
+| fill FIFO unit bench | a FIFO that raises `fill_ready` only while six entries are committed, so that seven of eight are usable |
 | flat timing, `func` at SS | the partition's SPEF cut to its first net, and the core clock cut to 900 ps |
 | flat timing, `shift` at SS | `scan_in[4]` without its input delay, which leaves the first register of chain 4 unconstrained |
 | check-targets | `u_part2` moved 10.8 um south, a 15.3 um channel |
@@ -129,13 +127,14 @@ failure line:
 ## Use
 
 The test command is `bash .ci/run`, which runs `make ci`. In a fresh clone
-with an empty HOME, at commit 94dd7e7, it passed its 13 steps in 861 s on
+with an empty HOME, at commit 450c119, it passed its 14 steps in 951 s on
 this machine:
 
 - the model's unit tests and a check that the cases are current,
 - `signoff run --only lock,design,bench,mutants,coverage` on the top and
   on the partition, whose own-port bench counts there,
-- the four-state reset simulation (`make xsim`),
+- the four-state reset simulation (`make xsim`) and the fill FIFO's unit
+  bench (`make fifo-round-trip`),
 - the macro power views, the partition flow through global placement, its
   early sign-off, the floorplan and scan check and the scan shift
   simulation on that database,
@@ -146,7 +145,8 @@ this machine:
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and OpenROAD-flow-scripts with OpenROAD, Yosys (with `read_slang`),
-Verilator, Icarus Verilog and Python 3. Only the ASAP7 kit of the flow is
+Verilator, Icarus Verilog and Python 3, and ImageMagick to scale the top's
+placed picture. Only the ASAP7 kit of the flow is
 used. The flow builds a run-time copy of the ASAP7 platform under
 `build/platform` from which the withdrawn `fakeram_256x128` is removed.
 
@@ -175,15 +175,20 @@ used. The flow builds a run-time copy of the ASAP7 platform under
   `rtl/row_sequencer.sv:77`, but under the release bars only a level's own
   bench counts, so that mutant is the partition's survivor there, and its
   two lines are the only ones not covered.
-- The whole design has 142,893 cells against the estimate of about
+- The whole design has 144,524 cells against the estimate of about
   120,000, since the top's own logic is about twice its estimate (review
   finding R16). The locked cell limits (52,000 for the partition and 32,000
   for the top) are twice the requirements' estimates of each level.
-- The four-entry fill FIFO takes 594 to 611 beats per 1,000 fill cycles,
-  because an entry is free again only after a 6 or 7 cycle pointer round
-  trip. Eight entries would take one a cycle. The RTL of release 1.0 is
-  frozen, so this stands as a measured figure in `doc/integration.rst`,
-  without a bound, until release 1.1.
+- Eight entries leave no entry to spare behind a beat 0 that waits one core
+  cycle for a valid slot, at the clock phases where a fill edge meets a
+  core edge. A beat 0 that waits three cycles or more loses fill beats
+  (`tb/README.rst`, section Fill FIFO round trip).
+- The top's chain 4 holds all 4,583 of its own core flops and sets the
+  shift time, while chains 0 to 3 hold 2,592 to 2,596 flops of the
+  partitions. Chains of the two clocks cannot share flops without lockup
+  latches, and moving top flops onto chains 0 to 3 would bring the core
+  chains to about 2,990 each. Release 1.1 keeps the chains as they were
+  stitched before and only adds the new flops to chains 4 and 5.
 - The reset sweep reaches the end of the anchor's round trip only for a
   fill FIFO of up to eight entries, the number of beats behind the anchor
   that the case files give.
