@@ -422,8 +422,10 @@ says.
 The records of these runs are in ``first_synthesis.rst``,
 ``first_placement.rst``, ``partition_route.rst``, ``top_route.rst``, ``release.rst`` and
 ``flat_shift.rst``. The
-pictures ``filter_part_placed.png`` and ``sampler_placed.png`` are of
-``place-2`` and ``place-top-2``, and ``filter_part_routed.png`` and
-``sampler_routed.png`` of ``release-1``, which drew them the same as
-``route-7`` and ``top-route-8``. The figures of
+pictures ``filter_part_placed.png`` and ``filter_part_routed.png`` are of
+``place-2`` and ``release-1``, which drew the latter the same as
+``route-7``. ``sampler_placed.png`` and ``sampler_routed.png`` are of
+``top-route-9``: the fill FIFO and its eight entries stand in the middle
+of the south strip, between the fill pins and the spine, as the FIFO of
+release 1.0 did. The figures of
 each full ``signoff run`` are in ``signoff.csv``, which the command writes.
