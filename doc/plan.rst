@@ -1161,10 +1161,10 @@ the anchor has been taken, which a FIFO of up to eight entries allows only
 once the anchor's entry is free again, and at least 8 ns after the anchor's
 handshake. The other instants step by one ``clk_core`` cycle from at least a
 fill period before the anchor's handshake up to that last instant. At seed 1
-the released design takes 20, 23 and 21 instants for ``rst_core_n`` alone,
+release 1.0 took 20, 23 and 21 instants for ``rst_core_n`` alone,
 ``rst_fill_n`` alone and both together, spanning fill cycles -2 to 13, -2 to
-15 and -2 to 14 from the anchor's handshake, 64 instants in all. A trial
-FIFO of eight entries takes 14, 21 and 13 instants over fill cycles -2 to 8,
+15 and -2 to 14 from the anchor's handshake, 64 instants in all. With eight
+entries release 1.1 takes 14, 21 and 13 instants over fill cycles -2 to 8,
 -2 to 14 and -2 to 8. After
 every reset a request is offered in the first core cycle and a fill beat in
 the first fill cycle, and the traffic that follows is checked result by
