@@ -412,7 +412,9 @@ says.
        entry that named the FIFO words ``u_fill_fifo.storage``, since each
        entry is now ``u_fill_fifo.storage[N].word``; with the name mended
        it passed 6 of 6 in a run of its own. ``levels`` failed, since the
-       partition's last full run predates the new bench RTL.
+       partition's last full run predates the new bench RTL. ``drc`` in a
+       run of its own (``-j 4``, 43 minutes): PASS, 3 of 3, on 218 of the
+       die's 1,089 windows.
    * - flat-3
      - ``make flat-timing`` on ``top-route-9`` with the ``release-1``
        partition
