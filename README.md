@@ -24,8 +24,8 @@ build folder at commit 42e0ec7, under the release bars. That run had not
 ended when this file was written, so the figures below come from the
 working runs on the same RTL, constraints and flow (`top-route-9`,
 `signoff-top-3`, `flat-3` and `bench-3` in `runs/README.rst`), in which
-every group of the top's sign-off but `drc` passed and `levels` waited for
-the partition's full run. The previous release, 1.0, is run `release-1` at
+every group of the top's sign-off passed, `crossings` and `drc` in runs of
+their own, and `levels` waited for the partition's full run. The previous release, 1.0, is run `release-1` at
 commit 6fd17e2 (`runs/release.rst`) and stays buildable from that commit.
 
 Release 1.1 gives the fill FIFO the depth that its round trip needs, and
