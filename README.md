@@ -121,7 +121,7 @@ failure line:
 ## Use
 
 The test command is `bash .ci/run`, which runs `make ci`. In a fresh clone
-with an empty HOME, at commit 450c119, it passed its 14 steps in 951 s on
+with an empty HOME, at commit 9e12516, it passed its 14 steps in 681 s on
 this machine:
 
 - the model's unit tests and a check that the cases are current,
