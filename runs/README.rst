@@ -313,6 +313,19 @@ routing.
      - as ``release-1``
      - as ``release-1``
 
+   * - release-1.1
+     - ``filter_part`` and ``sampler``, ``make signoff`` from an empty build
+       folder at commit 42e0ec7
+     - finish, ECO (11 and 175 hold swaps), ``signoff run --release`` PASS
+       at both levels; flat timing and every own check pass
+     - +23.7 (top), +10.2 (partition)
+     - 0
+     - +5.0 (top), +5.2 (partition)
+     - 0
+     - 0
+     - 36,960 (top), 26,891 (partition)
+     - 5,664 (top), 3,573 (partition)
+
 Bench runs after release 1.0
 ----------------------------
 
@@ -422,12 +435,12 @@ says.
        ps at SS (inside the partition, as before), hold +5.0 ps at FF.
 
 The records of these runs are in ``first_synthesis.rst``,
-``first_placement.rst``, ``partition_route.rst``, ``top_route.rst``, ``release.rst`` and
-``flat_shift.rst``. The
+``first_placement.rst``, ``partition_route.rst``, ``top_route.rst``, ``release.rst``,
+``flat_shift.rst`` and ``release_1_1.rst``. The
 pictures ``filter_part_placed.png`` and ``filter_part_routed.png`` are of
 ``place-2`` and ``release-1``, which drew the latter the same as
 ``route-7``. ``sampler_placed.png`` and ``sampler_routed.png`` are of
-``top-route-9``: the fill FIFO and its eight entries stand in the middle
+``top-route-9``, whose routed picture ``release-1.1`` drew the same: the fill FIFO and its eight entries stand in the middle
 of the south strip, between the fill pins and the spine, as the FIFO of
 release 1.0 did. The figures of
 each full ``signoff run`` are in ``signoff.csv``, which the command writes.

@@ -13,20 +13,28 @@ normalizes the sums through a reciprocal. The design is closed on ASAP7 at
 
 <img src="runs/sampler_routed.png" alt="sampler after routing" width="360">
 
-`sampler` after routing in run `release-1`: the four partitions in the
+`sampler` after routing in run `release-1.1`: the four partitions in the
 corners of the upper part, the spine between them, the guide macros beside
 the south partitions, and every port on the south edge.
 
 ## Status
 
-Release 1.1 is to be run `release-1.1`: one `make signoff` from an empty
-build folder at commit 42e0ec7, under the release bars. That run had not
-ended when this file was written, so the figures below come from the
-working runs on the same RTL, constraints and flow (`top-route-9`,
-`signoff-top-3`, `flat-3` and `bench-3` in `runs/README.rst`), in which
-every group of the top's sign-off passed, `crossings` and `drc` in runs of
-their own, and `levels` waited for the partition's full run. The previous release, 1.0, is run `release-1` at
-commit 6fd17e2 (`runs/release.rst`) and stays buildable from that commit.
+Release 1.1 is run `release-1.1`: one `make signoff` from an empty build
+folder at commit 42e0ec7, under the release bars (`runs/release_1_1.rst`).
+The previous release, 1.0, is run `release-1` at commit 6fd17e2
+(`runs/release.rst`) and stays buildable from that commit.
+
+- Closed: both levels end SIGNOFF PASS in `signoff run --release`
+  (`filter_part` with 30 checks passed, `sampler` with 31), with the
+  outline, hit latency, hit throughput and fill rate goals met, nothing
+  pending, the locked testbench unchanged, and every fault planted and
+  caught (7 of 7 at the top, 3 of 3 at the partition). Flat timing across
+  the hierarchy, check-targets, the four-state reset simulation, the fill
+  FIFO's unit bench, the scan shift simulation of every chain, the
+  floorplan and scan check of both routed databases and the
+  withdrawn-shape check pass (`scripts/signoff.sh`: 11 passed, 0 failed).
+- Open: the items at the end of this file. None of them fails a check or a
+  locked limit.
 
 Release 1.1 gives the fill FIFO the depth that its round trip needs, and
 changes only the top:
@@ -49,8 +57,8 @@ changes only the top:
 
 ## Targets and measured results
 
-Every figure is from the release 1.1 working runs at the RTL of commit
-42e0ec7, except where another run is named. The release 1.0 figure follows in parentheses where it
+Every figure is from run `release-1.1` (commit 42e0ec7), except where
+another run is named. The release 1.0 figure follows in parentheses where it
 moved. SRAM timing rests on
 the kit's typical-only fakeram views, and the top's own timing on the
 partitions' abstracts, so those figures are estimates. Flat timing reads
