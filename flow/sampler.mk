@@ -12,7 +12,7 @@ SAMPLER_PART_LIBS := $(addprefix $(SAMPLER_PART_VIEWS)/,filter_part_slow.lib fil
 SAMPLER_PART_FILES := $(SAMPLER_PART_LEF) $(SAMPLER_PART_LIBS)
 
 ORFS_SAMPLER = $(ORFS) DESIGN_CONFIG=flow/sampler/config.mk WORK_HOME=$(SAMPLER_WORK) \
-  PART_VIEWS=$(SAMPLER_PART_VIEWS)
+  PART_VIEWS=$(SAMPLER_PART_VIEWS) PART_DB=$(SAMPLER_SCAN_PART_DB)
 
 .PHONY: synth-sampler floorplan-sampler place-sampler
 synth-sampler: $(SAMPLER_STAGES)/synth.done
@@ -21,6 +21,7 @@ place-sampler: $(SAMPLER_STAGES)/place.done $(SAMPLER_WORK)/place_timing.rpt \
   $(SAMPLER_WORK)/sampler_placed.png
 
 $(call content,$(SAMPLER_PART_FILES)): $(SAMPLER_PART_FILES)
+$(call content,$(SAMPLER_SCAN_PART_DB)): $(SAMPLER_SCAN_PART_DB)
 
 # Pin order
 flow/sampler/pin_order.txt: flow/sampler/pin_order.py
@@ -47,7 +48,7 @@ $(call content,$(SAMPLER_RESULTS)/1_2_yosys.v $(SAMPLER_RESULTS)/1_synth.sdc): \
 $(SAMPLER_STAGES)/floorplan.done: $(call content,$(SAMPLER_RESULTS)/1_2_yosys.v \
     $(SAMPLER_RESULTS)/1_synth.sdc $(SAMPLER_PART_LEF) $(SAMPLER_COMMON) flow/sampler/floorplan.mk flow/sampler/floorplan_targets.json \
     flow/floorplan/outline.py flow/sampler/pin_order.txt flow/sampler/pins.tcl \
-    flow/scan/scan_replace.tcl flow/scan/scan_clock.tcl flow/sampler/macros.tcl flow/sampler/macro_halo.tcl \
+    flow/sampler/scan_floorplan.tcl flow/scan/scan_replace.tcl flow/scan/scan_clock.tcl flow/sampler/macros.tcl flow/sampler/macro_halo.tcl \
     flow/sampler/pdn.tcl)
 	$(OPENROAD) -python -exit flow/floorplan/outline.py --db $(SAMPLER_RESULTS)/1_synth.odb \
 	  --targets flow/sampler/floorplan_targets.json --site asap7sc7p5t --margin 1.08 \
@@ -61,6 +62,7 @@ $(call content,$(SAMPLER_RESULTS)/2_floorplan.odb $(SAMPLER_RESULTS)/2_floorplan
 # Global placement, scan stitching, repair and detailed placement
 $(SAMPLER_STAGES)/place.done: $(call content,$(SAMPLER_RESULTS)/2_floorplan.odb \
     $(SAMPLER_RESULTS)/2_floorplan.sdc $(SAMPLER_COMMON) flow/sampler/place.mk flow/scan/scan_stitch.tcl flow/scan/scan_clock.tcl \
+    flow/sampler/scan_stitch.tcl flow/sampler/scan_bands.py $(SAMPLER_SCAN_PART_DB) \
     flow/sampler/repair_setup.tcl flow/sampler/region_members.tcl $(SAMPLER_PART_LIBS))
 	$(ORFS_SAMPLER) do-place
 	$(OPENROAD) -python -exit scripts/cell_mix.py --db $(SAMPLER_RESULTS)/3_place.odb \
@@ -132,6 +134,7 @@ SAMPLER_EARLY_DB ?= $(SAMPLER_RESULTS)/3_place.odb
 check-floorplan-sampler: $(SAMPLER_CHECK_DB)
 	$(ORFS_SAMPLER) run RUN_SCRIPT=scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_DB=$(SAMPLER_CHECK_DB) CHECK_TARGETS=flow/sampler/floorplan_targets.json \
+	  CHECK_BLOCK_DB=$(SAMPLER_SCAN_PART_DB) \
 	  CHECK_OUTLINE=$(SAMPLER_WORK)/outline.json
 
 early-sampler: $(SAMPLER_EARLY_DB)

@@ -12,6 +12,8 @@ parser.add_argument("--db", default=os.environ.get("CHECK_DB"))
 parser.add_argument("--targets", default=os.environ.get("CHECK_TARGETS"))
 parser.add_argument("--outline", default=os.environ.get("CHECK_OUTLINE"),
                     help="the outline record written by flow/floorplan/outline.py")
+parser.add_argument("--block-db", default=os.environ.get("CHECK_BLOCK_DB"),
+                    help="database of the hardened block whose chains the level's chains pass")
 args = parser.parse_args()
 
 targets = json.load(open(args.targets))
@@ -245,8 +247,8 @@ def scan_loads(net, in_prefix, out_prefix):
 
 
 # The clock port behind a clock pin, through repeaters and clock gates
-def clock_source(inst):
-    net, seen = inst.findITerm("CLK").getNet(), set()
+def clock_source(inst, pin="CLK"):
+    net, seen = inst.findITerm(pin).getNet(), set()
     while net is not None and net.getId() not in seen:
         seen.add(net.getId())
         if net.getBTerms():
@@ -266,6 +268,42 @@ def clock_source(inst):
 
 
 scan = targets["scan"]
+
+
+# A hardened block's chains, traced in its own database: flops and the clock
+# ports of those flops for each chain, by its scan input's name.
+def block_chains(path):
+    if not path:
+        return None, "no block database given"
+    if not os.path.exists(path):
+        return None, f"block database {path} missing"
+    block_db = odb.dbDatabase.create()
+    odb.read_db(block_db, path)
+    inner = block_db.getChip().getBlock()
+    traced = {}
+    for bterm in inner.getBTerms():
+        name = bterm.getName()
+        if not name.startswith(scan["in"] + "["):
+            continue
+        net, count, ports, error = bterm.getNet(), 0, set(), None
+        end = name.replace(scan["in"], scan["out"], 1)
+        while True:
+            loads = scan_loads(net, scan["in"], scan["out"]) if net else []
+            if len(loads) != 1 or isinstance(loads[0], odb.dbITerm):
+                error = f"{name} after {count} flops reaches {len(loads)} scan loads"
+                break
+            load = loads[0]
+            if isinstance(load, odb.dbBTerm):
+                if load.getName() != end:
+                    error = f"{name} ends at {load.getName()}"
+                break
+            count += 1
+            ports.add(clock_source(load))
+            net = load.findITerm("QN").getNet()
+        traced[name] = (count, ports, error)
+    return {inner.getName(): traced}, None
+
+
 unscanned = scan.get("unscanned", [])
 scan_flops = {inst.getId() for inst in cells if inst.getMaster().getName().startswith("SDF")}
 plain_flops = [plain(inst.getName()) for inst in cells if inst.getMaster().getName().startswith("DFF")]
@@ -280,8 +318,14 @@ report("scan flops", not left and not unmatched and scan_flops,
 # Chains named in chain_clocks hold this level's flops of that clock. The
 # others run only through hardened blocks, from a block's scan input to its
 # scan output of the same name.
+# A chain's length counts the flops of the block chains that it passes, as
+# traced in the block's database.
 chain_clocks = {int(chain): clock for chain, clock in scan.get("chain_clocks", {}).items()}
-chains = sorted(bterm.getName() for bterm in block.getBTerms() if bterm.getName().startswith(scan["in"]))
+chains = sorted((bterm.getName() for bterm in block.getBTerms() if bterm.getName().startswith(scan["in"])),
+                key=lambda name: int(re.search(r"\d+", name).group(0)))
+scan_blocks = [inst for inst in macros
+               if any(iterm.getMTerm().getName().startswith(scan["in"]) for iterm in inst.getITerms())]
+inner_chains, inner_problem = block_chains(args.block_db) if scan_blocks else ({}, None)
 lengths, blocks, clocks, on_chains, broken = [], [], [], set(), []
 for chain, port in enumerate(chains):
     net = block.findBTerm(port).getNet()
@@ -302,8 +346,19 @@ for chain, port in enumerate(chains):
             if passed > len(macros):
                 broken.append(f"{port} loops through {plain(load.getInst().getName())}")
                 break
-            pin = load.getMTerm().getName().replace(scan["in"], scan["out"], 1)
-            net = load.getInst().findITerm(pin).getNet()
+            inst, pin = load.getInst(), load.getMTerm().getName()
+            inner = (inner_chains or {}).get(inst.getMaster().getName(), {}).get(pin)
+            if inner is None:
+                broken.append(f"{port} passes {plain(inst.getName())}/{pin}, whose chain is not traced: "
+                              f"{inner_problem or 'the block database is of another design'}")
+                break
+            count, ports, error = inner
+            if error:
+                broken.append(f"{port} passes {plain(inst.getName())}: {error}")
+                break
+            length += count
+            seen_clocks |= {clock_source(inst, name) if inst.findITerm(name) else None for name in ports}
+            net = inst.findITerm(pin.replace(scan["in"], scan["out"], 1)).getNet()
             continue
         if load.getId() in on_chains:
             broken.append(f"{port} loops at {load.getName()}")
@@ -335,7 +390,7 @@ for chain, length in enumerate(lengths):
     elif chain in chain_clocks:
         groups.setdefault(chain_clocks[chain], []).append(length)
 spread = max((max(group) - min(group) for group in groups.values()), default=0)
-through = f", through {' '.join(map(str, blocks))} blocks" if any(blocks) else ""
+through = f", through {' '.join(map(str, blocks))} blocks traced in {args.block_db}" if any(blocks) else ""
 report("scan chain balance", bool(lengths) and spread <= scan["max_length_spread"],
        f"lengths {' '.join(map(str, lengths))}{through}, spread {spread} within a clock")
 

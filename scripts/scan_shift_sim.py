@@ -103,15 +103,18 @@ for trace, _ in levels:
 if not expected:
     stop(f"{level['design']} has no scan_in port")
 
-# The stitch report of this level names only its own flops.
+# The stitch report of this level names its own flops, and for a chain
+# through hardened blocks their flops in all.
 if args.report:
     for line in read(args.report).read_text().splitlines():
         if line.startswith("  ") or not line.strip():
             continue
-        fields = re.fullmatch(r"chain (\d+) length (\d+) inverting ([01])(?: clock (\S+))?", line.strip())
+        fields = re.fullmatch(r"chain (\d+) length (\d+) inverting ([01])(?: clock (\S+))?"
+                              r"(?: partition_flops (\d+))?", line.strip())
         if not fields:
             stop(f"unparsed line in {args.report}: {line!r}")
         index, length, clock = int(fields.group(1)), int(fields.group(2)), fields.group(4)
+        parts = None if fields.group(5) is None else int(fields.group(5))
         if index not in expected:
             print(f"FAIL chain {index}: in the report but not in the database")
             failures.append(f"chain {index}")
@@ -120,6 +123,9 @@ if args.report:
             expected[index]["problems"].append(f"report gives {length} flops, database {expected[index]['own']}")
         if clock and clock != expected[index]["clock"]:
             expected[index]["problems"].append(f"report gives clock {clock}, database {expected[index]['clock']}")
+        inner = expected[index]["length"] - expected[index]["own"]
+        if parts is not None and parts != inner:
+            expected[index]["problems"].append(f"report gives {parts} partition flops, databases {inner}")
 
 # CELL MODELS
 # The kit's models are copied with each cell once for every threshold

@@ -111,11 +111,15 @@ modes = ["func"]
 reason = "both reset inputs assert asynchronously and release through the reset_sync of each domain"
 
 # SCAN
+# Chains 0 to 3 run through the partitions in the RTL, where scan_out[0] to
+# scan_out[3] come from u_part3. After layout each of them ends in a segment
+# of the top's own flops, so those outputs come from a top flop.
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in[4]", "scan_in[5]", "scan_out[4]", "scan_out[5]"]
+ports = ["scan_in[4]", "scan_in[5]", "scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]",
+         "scan_out[4]", "scan_out[5]"]
 stage = "layout"
-reason = "the flow swaps the top's flops, all but those of the synchronizers, for scan flops and stitches chains 4 (core) and 5 (fill) between these ports"
+reason = "the flow swaps the top's flops, all but those of the synchronizers, for scan flops, stitches chains 4 (core) and 5 (fill) between their ports, and appends a tail segment of top core flops to each of chains 0 to 3 between u_part3's scan output and scan_out[0] to scan_out[3], which the RTL drives from u_part3"
 
 # FILL PORT AT ONE BEAT A FILL CLOCK (release 1.1)
 # The lowest of the eight fill windows of the misses run, free and replacing
@@ -132,12 +136,35 @@ min = 450
 # FAULTS
 # The routed database is named with make -o, so that make never tries to
 # remake it from the earlier stages, which a fault's copy of the build lacks.
+# The floorplan and scan check and the scan shift simulation trace the
+# partitions' chains in the partition's database, which this run reads
+# nowhere else.
 [[fault]]
 name = "cut_scan_chain_floorplan"
 build = "openroad -python -exit -no_splash tests/faults/cut_scan_chain.py build/sampler/results/asap7/sampler/base/6_final.odb --chain 4"
 command = "make -o build/sampler/results/asap7/sampler/base/6_final.odb check-floorplan-sampler SAMPLER_CHECK_DB=build/sampler/results/asap7/sampler/base/6_final.odb"
 says = "FAIL scan chains stitched"
 release = true
+needs = ["build/filter_part/results/asap7/filter_part/base/6_final.odb"]
+
+# One flop of chain 1's tail segment moved into chain 0's: 2,993 against
+# 2,991 flops.
+[[fault]]
+name = "moved_scan_flop_balance"
+build = "openroad -python -exit -no_splash tests/faults/move_scan_flop.py build/sampler/results/asap7/sampler/base/6_final.odb --source 1 --target 0"
+command = "make -o build/sampler/results/asap7/sampler/base/6_final.odb check-floorplan-sampler SAMPLER_CHECK_DB=build/sampler/results/asap7/sampler/base/6_final.odb"
+says = "FAIL scan chain balance"
+release = true
+needs = ["build/filter_part/results/asap7/filter_part/base/6_final.odb"]
+
+# Chain 0 cut halfway along its top segment, behind the four partitions.
+[[fault]]
+name = "cut_scan_chain_shift"
+build = "openroad -python -exit -no_splash tests/faults/cut_scan_chain.py build/sampler/results/asap7/sampler/base/6_final.odb --chain 0"
+command = "make scan-sim-sampler SAMPLER_SCAN_DB=build/sampler/results/asap7/sampler/base/6_final.odb"
+says = "FAIL chain 0 (clk_core, scan_in[0] to scan_out[0]): no length"
+release = true
+needs = ["build/filter_part/results/asap7/filter_part/base/6_final.odb"]
 
 [[fault]]
 patch = "tests/faults/request_count_no_reset.patch"

@@ -21,6 +21,8 @@ PART_VIEWS ?= build/filter_part
 export PART_LEF = $(PART_VIEWS)/filter_part.lef
 export PART_SLOW_LIB = $(PART_VIEWS)/filter_part_slow.lib
 export PART_FAST_LIB = $(PART_VIEWS)/filter_part_fast.lib
+# The partition's database, whose scan chains the top's stitch counts.
+PART_DB ?= build/filter_part/results/asap7/filter_part/base/6_final.odb
 
 # LIBRARIES
 # The first Vt named gives the flops and the clock buffers.

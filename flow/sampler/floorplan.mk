@@ -5,9 +5,12 @@
 
 # SCAN FLOPS
 # Chains 0 to 3 run through the partitions in the RTL. The flow swaps the
-# top's own flops for scan flops and stitches one chain for each clock.
+# top's own flops for scan flops and stitches one chain for each clock here;
+# chains 0 to 3 get their top flops after global placement. The top's hook
+# guards the scan outputs of the chains named here before the shared script
+# drops their ties.
 SCAN_DIR := $(dir $(SAMPLER_DIR))scan
-export POST_FLOORPLAN_TCL = $(SCAN_DIR)/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(SAMPLER_DIR)/scan_floorplan.tcl
 export SCAN_CHAINS = 4 clk_core 5 clk_fill
 # The reset synchronizers reset asynchronously and have no scan twin. Both
 # stages of each sync_cell stay plain flops as well, so that no chain reaches

@@ -9,9 +9,16 @@ export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 # The chains are reordered by location once the cells are placed. Their
 # scan inputs lie at the west end of the south edge and their scan outputs
-# at the east end.
-export POST_GLOBAL_PLACE_TCL = $(SCAN_DIR)/scan_stitch.tcl
+# at the east end. The top's hook orders chains 4 and 5 with the shared
+# script and then appends a tail segment of clk_core flops to each of chains
+# 0 to 3, which run through the partitions, so that the five clk_core chains
+# are balanced; the partitions' chains are counted in their database.
+export POST_GLOBAL_PLACE_TCL = $(SAMPLER_DIR)/scan_stitch.tcl
 export SCAN_PORT_EDGE = south
+export SCAN_TAIL_CHAINS = 0 1 2 3
+export SCAN_TAIL_CLOCK = clk_core
+export SCAN_REST_CHAIN = 4
+export SCAN_PART_DB = $(PART_DB)
 export POST_RESIZE_TCL = $(SAMPLER_DIR)/repair_setup.tcl
 export PRE_DETAIL_PLACE_TCL = $(SAMPLER_DIR)/region_members.tcl
 # Repair can leave a buffer over a partition, up to 61 um from the nearest
