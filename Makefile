@@ -225,6 +225,16 @@ scan-sim-sampler:
 	  --report $(SAMPLER_WORK)/reports/asap7/sampler/base/scan_chains.txt \
 	  $(SCAN_SIM_MODELS) --work $(SCAN_SIM_WORK)/sampler
 
+# Scan wiring of a level's routed database: a report of each chain's hops
+# and the routed length of its scan-only nets (scripts/scan_wire.py). It
+# fails only when a chain cannot be walked.
+.PHONY: scan-wire-sampler
+scan-wire-sampler:
+	mkdir -p $(SCAN_SIM_WORK)
+	$(OPENROAD) -python -exit -no_splash scripts/scan_wire.py $(SAMPLER_SCAN_DB) \
+	  --csv $(SCAN_SIM_WORK)/sampler_scan_wire.csv > $(SCAN_SIM_WORK)/sampler_scan_wire.txt; \
+	  status=$$?; cat $(SCAN_SIM_WORK)/sampler_scan_wire.txt; exit $$status
+
 # Round trip of the fill FIFO, measured on fill_fifo alone in Verilator over
 # a sweep of clock phases and head holds (tb/README.rst, Fill FIFO round trip).
 # FIFO_ROUND_TRIP_ARGS passes options to the runner, e.g. --plusargs +usable=7.

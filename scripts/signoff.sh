@@ -54,6 +54,7 @@ step filter_part-floorplan make check-floorplan-filter_part FILTER_PART_CHECK_DB
 step sampler-floorplan make check-floorplan-sampler SAMPLER_CHECK_DB=$top_results/6_final.odb
 step filter_part-scan make scan-sim-filter_part FILTER_PART_SCAN_DB=$results/6_final.odb
 step sampler-scan make scan-sim-sampler SAMPLER_SCAN_DB=$top_results/6_final.odb
+step sampler-scan-wire make scan-wire-sampler SAMPLER_SCAN_DB=$top_results/6_final.odb
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then
