@@ -6,7 +6,9 @@ requirements and the plan. They worked concrete cases through it and
 recomputed its budgets. Findings R1 to R9 come from that review. R13 to R15
 come from a second reading of the specification that grew out of the plan.
 The specification carries every fix below. R10 to R12 come from a review of
-the release 1.1 change, the depth of the fill FIFO, and are listed last.
+the release 1.1 change, the depth of the fill FIFO, and R25 to R29 from a
+review of the release 1.2 change, the balanced scan chains; both are listed
+last.
 
 R18 to R24 come from the first runs through routing and sign-off. The bench
 runs all pass on the RTL at ``TAPS`` = 2 (``signoff run`` of both levels at
@@ -360,3 +362,107 @@ The RTL, constraints and flow stay as released until the change itself.
        eight-entry FIFO (48 instants, every window 1,000), at seeds 1 to 4
        for the reset runs (Sampler testbench, sections Reset runs and Fill
        rate windows)
+
+Review of the release 1.2 change
+--------------------------------
+
+Release 1.2 balances the top's five core scan chains (Elecampane-TU sampler
+specification, section Balanced chains at the top). The review read the
+requirements, the plan, and the released scan scripts, constraints, checks
+and RTL scan wiring. The RTL, the scan ports and their pins, the
+partitions, the outline, the macro places and the grid stay as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R25
+     - The released scan scripts cannot split a chain at the partition
+       boundary. Chains 0 to 3 are RTL nets, from ``scan_in[3:0]`` into
+       ``u_part0`` to ``scan_out[3:0]`` from ``u_part3``. Naming them in
+       the floorplan's chain list makes the scan swap's tie-removal loop
+       destroy the port net's driver, ``u_part3``, and the macro placement
+       then stops with three partitions where four are expected. At the
+       head, ``scan_in[k]`` would keep ``u_part0`` as a second scan load,
+       and the stitch's walk finds no scan flop behind it.
+     - high
+     - Fixed with release 1.2: tail segments only. The top's stitch after
+       global placement (``flow/sampler/scan_stitch.tcl``) disconnects
+       ``u_part3``'s scan output k from the port's net, removes the buffers
+       that served that net alone and starts the segment there; chains 0
+       to 3 stay out of the name-order stitch. The top's floorplan hook
+       (``flow/sampler/scan_floorplan.tcl``) lets the shared tie-removal
+       loop run only where the walk back from each scan output meets tie
+       cells and buffers alone, and stops the flow with an error on any
+       other driver. The shared loop itself, which the partition's flow
+       runs too, is unchanged, so that the partition is not redone.
+     - run ``guard-1``: the floorplan hook on the top's synthesized netlist
+       with chain 0 named stops with "scan_out[0] is driven by u_part3
+       (filter_part)". The floorplan and scan check on the top's placed
+       and routed databases (every chain stitched, four partitions) and
+       the top's scan shift simulation, runs ``top-route-10`` and
+       ``release-1.2``
+   * - R26
+     - Equal bands do not balance chains that already hold partition
+       flops. With chains 0 to 4 on ``clk_core``, an equal split gives each
+       916 or 917 of the 4,583 top flops: chains 0 to 3 reach 3,508 to
+       3,513 and chain 4 917, so the longest load shrinks by 23%, not 35%,
+       with a spread of 2,596.
+     - medium
+     - Fixed with release 1.2: the stitch counts each partition chain in
+       the partition's database (648, 649, 648, 649), gives chain k the
+       balanced length less its 4 x L_k partition flops (400, 396, 400,
+       396) and chain 4 the rest (2,991), and stops if the shares do not
+       add up to the top's 4,583 core scan flops.
+     - the floorplan and scan check's balance item: lengths 2,992, 2,992,
+       2,992, 2,992 and 2,991 on ``clk_core``, spread 1 (runs
+       ``stitch-gp-1``, ``top-route-10``, ``release-1.2``)
+   * - R27
+     - The scan insertion entry of the top's sign-off configuration lists
+       only ``scan_in[4:5]`` and ``scan_out[4:5]``. With a tail segment,
+       ``scan_out[k]`` is a top flop's output in the netlist and
+       ``u_part3``'s scan output in the RTL, so the equivalence checks fail
+       on four outputs.
+     - medium
+     - Fixed with release 1.2: the entry also names ``scan_out[0]`` to
+       ``scan_out[3]``, held at ``scan_en`` = 0, and its reason says why.
+     - ``signoff run`` of the top on the routed database (runs
+       ``signoff-top-4`` and ``release-1.2``)
+   * - R28
+     - The checks that are to judge the balance cannot fail at the top. The
+       top's targets gave chain clocks only for chains 4 and 5, and the
+       check counted only the top's own flops, so each clock group held one
+       chain and the spread was always 0: release 1.1 passed the balance
+       item with core chains of 2,592 and 4,583. No fault was planted in the
+       balance item or in the top's scan shift simulation, and the
+       chain-cut fault script could not follow a chain through a partition.
+     - medium
+     - Fixed with release 1.2: chains 0 to 4 grouped as ``clk_core`` in
+       the top's targets; the check traces each partition chain in the
+       partition's database and counts it into the chain's length; a fault
+       moves one flop from chain 1's share to chain 0's
+       (``tests/faults/move_scan_flop.py``, 2,993 against 2,991), another
+       cuts chain 0's top segment, and the cut script follows chains
+       through the partitions (``tests/faults/scan_walk.py``).
+     - run ``balance-r11-1``: the check on release 1.1's routed database
+       fails the balance item (lengths 2,592, 2,596, 2,592, 2,596, 4,583,
+       spread 1,991). Both faults planted and caught in runs
+       ``stitch-gp-1`` and ``release-1.2``
+   * - R29
+     - The top's flow leaves the test ports free, and the scan-input checks
+       of the kit's scan flops have no condition, so every new hop is timed
+       at 1 GHz in ``func``. A head segment would also hang a 216 to 300 um
+       net on a functional register's output in the request port's band,
+       where the top's worst setup path starts (+23.7 ps, run
+       ``release-1.1``). The plan named flat timing in ``shift`` only.
+     - low
+     - Fixed with release 1.2: tail segments (R25), and flat timing in both
+       modes at SS and FF among the release's judges.
+     - flat timing in ``func`` and ``shift`` at SS and FF with 0
+       unconstrained endpoints, and its faults caught (runs ``flat-4`` and
+       ``release-1.2``)

@@ -105,10 +105,13 @@ domain has seen the core domain out of reset.
 In test, ``scan_mode`` holds the clock gates open and the reset
 synchronizers released, and ``scan_en`` selects shift. Six chains run from
 ``scan_in[5:0]`` to ``scan_out[5:0]``. Chains 0 to 3 pass through the four
-partitions in series, chain 4 holds the top's core flip-flops and chain 5
-the fill domain's. No chain crosses clocks. The flip-flops of the
-synchronizers and reset synchronizers are on no chain. Each level's flow
-lists the order of its chains in ``scan_chains.txt`` among its reports.
+partitions in series and, from release 1.2, end in a segment of the top's
+core flip-flops between ``u_part3`` and ``scan_out[k]``; chain 4 holds the
+rest of the top's core flip-flops and chain 5 the fill domain's. No chain
+crosses clocks. The flip-flops of the synchronizers and reset synchronizers
+are on no chain. Each level's flow lists the order of its chains in
+``scan_chains.txt`` among its reports; the top's names each partition part
+of chains 0 to 3 ahead of their top flip-flops.
 
 .. list-table:: Scan chain lengths in flip-flops
    :header-rows: 1
@@ -117,26 +120,34 @@ lists the order of its chains in ``scan_chains.txt`` among its reports.
      - clock
      - release 1.0
      - release 1.1
+     - release 1.2
    * - 0 and 2
      - ``clk_core``
      - 2,592
      - 2,592
+     - 2,992 (2,592 in the partitions, 400 at the top)
    * - 1 and 3
      - ``clk_core``
      - 2,596
      - 2,596
+     - 2,992 (2,596 in the partitions, 396 at the top)
    * - 4
      - ``clk_core``
      - 4,269
      - 4,583
+     - 2,991
    * - 5
      - ``clk_fill``
      - 1,402
      - 2,520
+     - 2,520
 
-Chain 4 sets the shift time, at 4,583 shift cycles a pattern. The
-FIFO entries of release 1.1 are on chain 5 and the head register on chain
-4.
+The longest chain sets the shift cycles of a load. At the 100 MHz shift
+rate that is 4,583 cycles and 45.8 us at release 1.1, and 2,992 cycles and
+29.9 us from release 1.2, 34.7% less. Chain 5 shifts on ``clk_fill`` and
+is shorter than the core chains, so it does not set the load time. The FIFO
+entries of release 1.1 are on chain 5 and the head register on the core
+chains.
 
 The partitions hold 512 ``ICGx1_ASAP7_75t_R`` clock gates, and the top's
 fill FIFO 9 more, one for each entry and one for the head register. In ``shift``

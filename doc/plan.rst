@@ -618,14 +618,66 @@ domains, so none needs a lockup latch.
      - ``scan_in[3:0]`` to ``scan_out[3:0]``, four core chains
    * - ``sampler``
      - chains 0 to 3 run through chain k of ``u_part0`` to ``u_part3`` in
-       series, wired in the RTL; chain 4 holds the top's core flip-flops and
-       chain 5 the fill domain's, both stitched by the flow
+       series, wired in the RTL, and end in a tail segment of the top's core
+       flip-flops; chain 4 holds the rest of the top's core flip-flops and
+       chain 5 the fill domain's, all stitched by the flow
 
-The scan ports stand in the RTL of both levels, with outputs tied low there.
-The flow swaps the flip-flops for scan flip-flops after the floorplan and
-stitches the chains in name order, then orders each chain by location after
-global placement. The chains of one clock share its flip-flops in equal
-bands of the die.
+The scan ports stand in the RTL of both levels, with outputs tied low there,
+but for ``scan_out[3:0]`` of the top, which ``u_part3`` drives. The flow
+swaps the flip-flops for scan flip-flops after the floorplan and stitches
+the chains that it builds whole (the partition's four, the top's chains 4
+and 5) in name order, then orders each chain by location after global
+placement. At the partition, the chains share the flip-flops in equal bands
+of the die.
+
+Balanced chains at the top (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The longest chain sets the shift cycles of every pattern. At release 1.1
+the top's chain 4 held all 4,583 of the top's own core flip-flops, chains 0
+to 3 the 2,592 or 2,596 flip-flops of the partitions (648 or 649 in each
+partition's chain k) and chain 5 the 2,520 of the fill domain. The five
+core chains hold 14,959 flip-flops, so balanced they hold 2,992, 2,992,
+2,992, 2,992 and 2,991, and a load takes 2,992 shift cycles, 29.9 us at
+100 MHz, against 45.8 us. Chain 5 stays as it is, shorter than the core
+chains, since no chain crosses clocks and no lockup latch is added.
+
+The flow appends a tail segment of the top's core flip-flops to each of
+chains 0 to 3, between ``u_part3``'s scan output k and ``scan_out[k]``. Tail
+segments, not head segments: ``u_part3``'s scan pins face the spine at about
+(212, 206) um, so a tail runs from there through the spine and the south
+strip to the port at the east end of the south edge, while a head segment
+would end in the south strip and need a link of 216 to 300 um up to
+``u_part0``'s pins. The stitch after global placement disconnects
+``u_part3``'s scan output k from the port's net, removes the buffers that
+served that net alone, and starts the segment on it. Chains 0 to 3 stay out
+of the name-order stitch after the floorplan, and the top's floorplan hook
+stops the flow with an error if a chain that it is to stitch there ends on
+anything but a tie cell or buffers, so that no partition is ever taken for
+the RTL's tie.
+
+Each share is computed, not cut equally: the stitch counts each partition
+chain in the partition's database, gives chain k the balanced length less
+its partition flip-flops (400, 396, 400 and 396) and chain 4 the rest
+(2,991), and stops if the shares do not add up to the top's core scan
+flip-flops. The flip-flops of each share are chosen by location
+(``flow/sampler/scan_bands.py``). The tails' route runs from ``u_part3``'s
+scan pins south along the spine's east edge to the foot of the partition
+columns and on to the scan-out ports. The flip-flops south of the pins
+nearest to that route form a corridor of the four tail shares and one lane
+more for chain 4, cut into parallel lanes that each run the whole route.
+Chain 4's other flip-flops follow a route from ``scan_in[4]`` up the spine's
+west edge, across its north end and down its east edge to ``u_part3``'s
+pins, where chain 4 enters its lane. Along each route a chain snakes across
+4 um sections, so no new scan net crosses the die. The order of every chain,
+with its partition parts named, is in the top's ``scan_chains.txt``.
+
+The new hops, from a partition's scan output to a top flip-flop and between
+top flip-flops, are timed at 100 MHz in ``shift`` and, since the flow leaves
+the test ports free, at 1 GHz in ``func`` too. No functional net changes,
+and the bench does not change. Sign-off compares the RTL, in which
+``scan_out[3:0]`` come from ``u_part3``, with a netlist in which they come
+from top flip-flops, so its scan insertion entry names those outputs too.
 
 Units
 -----
