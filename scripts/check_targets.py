@@ -106,8 +106,10 @@ def pin_side(inst):
 # FLOORPLAN CHECK OF EACH LEVEL
 # Outline, start utilization, macro stacks and orientation, keep-outs, pin
 # sides, routing layers, scan, SLVT share and the withdrawn shape of each
-# level are judged by scripts/check_floorplan.py on the final database.
-def floorplan_check(level):
+# level are judged by scripts/check_floorplan.py on the final database. The
+# top's chains 0 to 3 pass the partitions, whose chains the check traces in
+# the partition's final database.
+def floorplan_check(level, block_db=None):
     name = f"{level.name} floorplan check"
     if level.db is None:
         report(name, False, f"final database {level.db_path} not found")
@@ -115,6 +117,8 @@ def floorplan_check(level):
     command = [os.environ.get("OPENROAD", "openroad"), "-no_splash", "-python", "-exit",
                "scripts/check_floorplan.py", "--db", str(level.db_path),
                "--targets", str(level.targets_path), "--outline", str(level.work / "outline.json")]
+    if block_db is not None:
+        command += ["--block-db", str(block_db)]
     try:
         run = subprocess.run(command, env={**os.environ, **level.settings}, capture_output=True,
                              text=True, timeout=SUBPROCESS_SECONDS)
@@ -138,7 +142,7 @@ def floorplan_check(level):
 
 
 floorplan_check(part)
-floorplan_check(top)
+floorplan_check(top, block_db=part.db_path)
 
 
 # SLVT AT SYNTHESIS
