@@ -325,6 +325,23 @@ routing.
      - 0
      - 36,960 (top), 26,891 (partition)
      - 5,664 (top), 3,573 (partition)
+   * - release-1.2-1
+     - ``filter_part`` and ``sampler``, ``make signoff`` from an empty build
+       folder at commit efe63ab
+     - finish, ECO (11 and 179 hold swaps); ``signoff run --release`` PASS
+       for ``filter_part``, FAIL for ``sampler`` on ``faults`` alone (8 of
+       9: ``wide_partition_channel`` failed without its fault) and the own
+       check ``targets`` failed, both since check-targets ran the top's
+       floorplan check without the partition's database (fixed in
+       ee6e48f); every other check passed. Top scan chains balanced
+       (2,992 x 4, 2,991, 2,520)
+     - +21.0 (top), +10.2 (partition)
+     - 0
+     - +2.8 (top), +5.2 (partition)
+     - 0
+     - 0
+     - 36,827 (top), 26,891 (partition)
+     - 5,651 (top), 3,573 (partition)
 
 Bench runs after release 1.0
 ----------------------------
@@ -434,13 +451,111 @@ says.
      - PASS in all four sessions, 0 unconstrained endpoints. Setup +22.3
        ps at SS (inside the partition, as before), hold +5.0 ps at FF.
 
+Release 1.2 runs
+----------------
+
+These runs balance the top's five core scan chains (Elecampane-TU sampler
+specification, section Balanced chains at the top), in the working build of
+release 1.1. Only the top's flow, the floorplan and scan check, the scan
+shift simulation's report reader and the faults changed. The partition's
+stages were not redone: its stage stamps in the working build are those of
+``release-1.1``'s working runs (``part-stamps-2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what was run
+     - result
+   * - balance-r11-1
+     - the new floorplan and scan check (commit 3f0f2d7) on
+       ``release-1.1``'s routed top database
+     - FAIL, as R28 expects: "scan chain balance: lengths 2592 2596 2592
+       2596 4583 2520, through 4 4 4 4 0 0 blocks traced in
+       build/filter_part/results/asap7/filter_part/base/6_final.odb, spread
+       1991 within a clock". Every other item passed.
+   * - guard-1
+     - the top's floorplan hook (``flow/sampler/scan_floorplan.tcl``) on
+       the synthesized top with chain 0 named in ``SCAN_CHAINS``, in a
+       scratch session
+     - The flow stops before any cell is removed: "[ERROR FLW-0723]
+       scan_out[0] is driven by u_part3 (filter_part),  not by a tie cell
+       or a buffer: chain 0 must not be stitched in name order".
+   * - stitch-gp-1
+     - the top's new stitch (``flow/sampler/scan_stitch.tcl``) on
+       ``top-route-9``'s ``3_3_place_gp.odb`` in a scratch session; the
+       floorplan and scan check, the scan shift simulation, and both new
+       faults on copies of the result
+     - Partition chains 648, 649, 648, 649 read from the partition's
+       database; shares 400, 396, 400, 396 and 2,991; chains 2,992, 2,992,
+       2,992, 2,992, 2,991 and 2,520, balance spread 1. Scan shift PASS on
+       all six chains (720 s of simulation). One flop moved from chain 1 to
+       chain 0: "FAIL scan chain balance: lengths 2993 2991 2992 2992 2991
+       2520 ... spread 2". Chain 0 cut at its 201st top flop: "FAIL chain 0
+       (clk_core, scan_in[0] to scan_out[0]): no length".
+   * - top-route-10
+     - ``make final-sampler`` at commit 3f0f2d7, 8 threads, 63 minutes.
+       Make redid the top's synthesis, since its settings file changed,
+       and its synthesized netlist came out byte for byte as in
+       ``top-route-9`` (27,105 cells, 7,125 flops).
+     - Start utilization 52.33%. Global placement then the shared stitch of
+       chains 4 and 5 (46 buffers without load removed) and the tail
+       stitch. Placed hop length of all chains 22,321 um against 20,123 um
+       in ``release-1.1``'s placed database, longest new hop 72 um (223 um
+       before). After the tree +15.3 ps setup and +7.9 ps hold (3,003
+       hold buffers). Global
+       route 0 overflow, +5.1 ps and +8.0 ps after repair (199 hold
+       buffers). Detailed route 0 violations. ECO 179 hold swaps, then
+       +21.0 ps setup and +0.6 ps hold in the flow's session. 36,827
+       cells, 5,651.3 um2.
+   * - signoff-top-4
+     - ``signoff run --only`` every group but ``drc``, ``-j 8 --record``,
+       on ``top-route-10``; ``drc`` in a run of its own at ``-j 4``
+     - 28 groups passed. Setup +21.0 ps at SS,
+       ``u_coord_pipe/u_scale_x/origin[2]`` to
+       ``u_issue_unit/corner_x[6]``. Hold +2.8 ps at FF, ``fill_data[28]``
+       to ``u_fill_fifo/port_entry[28]``, in both modes. ``shift``: setup
+       +816 ps at SS. ``rtl`` and ``equiv`` compare with ``scan_en`` = 0
+       and leave out ``scan_out[0]`` to ``scan_out[5]``. 122.7 mW, drop
+       1.32% VSS and 0.93% VDD. ``levels`` failed, as in ``signoff-top-3``,
+       since the working build's partition sign-off predates the release
+       1.1 RTL. ``drc`` (``-j 4``, 2,674 s beside other runs): PASS, 3
+       of 3, on 218 of the die's 1,089 windows.
+   * - flat-4
+     - ``make flat-timing`` on ``top-route-10`` with the ``release-1``
+       partition
+     - PASS in all four sessions, 0 unconstrained endpoints. ``func``:
+       setup +21.0 ps at SS (top), hold +2.8 ps at FF (``fill_data[28]``).
+       ``shift``: setup +816.1 ps at SS, hold +2.8 ps at FF. The new hops
+       are in the class partition to top: 100 endpoints, hold +9.0 ps at FF
+       and setup +664.1 ps at SS in ``func``.
+   * - scan-top-1
+     - ``make scan-sim-sampler``, the floorplan and scan check and
+       ``make scan-wire-sampler`` on ``top-route-10``'s ``6_final.odb``;
+       both new faults on copies of it
+     - Scan shift PASS on all six chains (2,992 x 4, 2,991, 2,520).
+       Floorplan and scan check PASS, balance spread 1. Scan wiring: hop
+       length 23,895 um (21,652 in ``release-1.1``), scan-only nets 9,527
+       um routed (10,784), shared nets 38,059 um (35,215); longest hop the
+       RTL's ``scan_in[0]`` to ``u_part0`` link, 406.8 um, as before;
+       longest new hop 72.0 um (222.2). Moved flop: "FAIL scan chain
+       balance ... spread 2"; cut chain 0: "FAIL chain 0 (clk_core,
+       scan_in[0] to scan_out[0]): no length".
+   * - part-stamps-2
+     - the partition's stage stamps and views in the working build after
+       ``top-route-10`` and ``signoff-top-4``
+     - Unchanged: ``floorplan.done`` 03:17:45 and ``gp.done`` 03:19:43 of
+       2026-12-25, the other stamps of 2026-12-24, ``6_final.odb`` md5
+       ae1c4850, LEF e57827e4, slow Liberty 1a224aea, fast eb8028ce.
+
 The records of these runs are in ``first_synthesis.rst``,
 ``first_placement.rst``, ``partition_route.rst``, ``top_route.rst``, ``release.rst``,
-``flat_shift.rst`` and ``release_1_1.rst``. The
+``flat_shift.rst``, ``release_1_1.rst`` and ``release_1_2.rst``. The
 pictures ``filter_part_placed.png`` and ``filter_part_routed.png`` are of
 ``place-2`` and ``release-1``, which drew the latter the same as
-``route-7``. ``sampler_placed.png`` and ``sampler_routed.png`` are of
-``top-route-9``, whose routed picture ``release-1.1`` drew the same: the fill FIFO and its eight entries stand in the middle
+``route-7``. ``sampler_placed.png`` is of ``top-route-10``, whose placed
+database ``release-1.2-1`` repeated byte for byte, and ``sampler_routed.png``
+of ``release-1.2-1``: the fill FIFO and its eight entries stand in the middle
 of the south strip, between the fill pins and the spine, as the FIFO of
 release 1.0 did. The figures of
 each full ``signoff run`` are in ``signoff.csv``, which the command writes.

@@ -13,52 +13,65 @@ normalizes the sums through a reciprocal. The design is closed on ASAP7 at
 
 <img src="runs/sampler_routed.png" alt="sampler after routing" width="360">
 
-`sampler` after routing in run `release-1.1`: the four partitions in the
+`sampler` after routing in run `release-1.2-1`: the four partitions in the
 corners of the upper part, the spine between them, the guide macros beside
 the south partitions, and every port on the south edge.
 
 ## Status
 
-Release 1.1 is run `release-1.1`: one `make signoff` from an empty build
-folder at commit 42e0ec7, under the release bars (`runs/release_1_1.rst`).
-The previous release, 1.0, is run `release-1` at commit 6fd17e2
-(`runs/release.rst`) and stays buildable from that commit.
+The released design is still release 1.1, run `release-1.1` at commit
+42e0ec7 (`runs/release_1_1.rst`); release 1.0 is run `release-1` at commit
+6fd17e2 (`runs/release.rst`). Both stay buildable from their commits.
 
-- Closed: both levels end SIGNOFF PASS in `signoff run --release`
-  (`filter_part` with 30 checks passed, `sampler` with 31), with the
-  outline, hit latency, hit throughput and fill rate goals met, nothing
-  pending, the locked testbench unchanged, and every fault planted and
-  caught (7 of 7 at the top, 3 of 3 at the partition). Flat timing across
-  the hierarchy, check-targets, the four-state reset simulation, the fill
-  FIFO's unit bench, the scan shift simulation of every chain, the
-  floorplan and scan check of both routed databases and the
-  withdrawn-shape check pass (`scripts/signoff.sh`: 11 passed, 0 failed).
-- Open: the items at the end of this file. None of them fails a check or a
-  locked limit.
+Release 1.2, which balances the top's scan chains, is built and measured
+but not yet signed off. Its first release run, `release-1.2-1`, is one
+`make signoff` from an empty build folder at commit efe63ab
+(`runs/release_1_2.rst`):
 
-Release 1.1 gives the fill FIFO the depth that its round trip needs, and
-changes only the top:
+- `filter_part` ends SIGNOFF PASS in `signoff run --release` with 30 checks
+  passed, its faults 3 of 3 caught.
+- `sampler` ends SIGNOFF FAIL: 30 checks passed and `faults` failed, 8 of 9
+  faults caught, both new ones among them. The ninth,
+  `wide_partition_channel`, failed without its fault: `make check-targets`
+  ran the top's floorplan check without the partition's database, so
+  chains 0 to 3 could not be traced. The same made the own check
+  `targets` fail in `scripts/signoff.sh` (10 passed, 2 failed: the top's sign-off and `targets`). Commit ee6e48f gives
+  check-targets the partition's database; it changes no flow input, and
+  check-targets then passes on the same databases and fails on the
+  fault's widened channel.
+- The release run is to be repeated at the fixed commit. Until it passes,
+  the figures below are those of `release-1.2-1`, measured on the design
+  that the repeat will rebuild.
 
-- The FIFO has eight entries of 279 bits with 4-bit Gray pointers, each
-  entry written through its own clock gate, and a prefetch head register
-  that frees an entry at its copy. The fill port takes 1,000 beats per
-  1,000 fill cycles in every one of the eight windows of the `misses` run
-  (594 in release 1.0), and the miss-heavy stream gives 456 pixels per
-  1,000 cycles (432). Hit latency (29 cycles) and hit throughput (500) are
-  unchanged. The derivation is in the specification, section Fill FIFO
-  depth.
-- Both outlines are fixed in the flow at their frozen values. The top
-  starts at 52.33% of its 318.06 um core, with the same die, pins, bumps,
-  grid and macro places. The partition's RTL, constraints, flow and
-  database are those of release 1.0.
-- The FIFO's unit bench (`make fifo-round-trip`) measures its round trip
-  over 200 clock offsets: at most 7 fill cycles, with one entry to spare,
-  and 8 behind a beat 0 held one core cycle, with none to spare.
+Release 1.2 balances the top's five core scan chains, and changes only the
+top's flow, checks and faults:
+
+- A tail segment of the top's own core flops now ends each of chains 0 to
+  3, between `u_part3`'s scan output and `scan_out[k]`, and chain 4 keeps
+  the rest. The shares (400, 396, 400 and 396, and 2,991) are computed
+  from the partitions' chains, counted in the partition's database, so
+  the five core chains hold 2,992, 2,992, 2,992, 2,992 and 2,991 flops. A
+  load takes 2,992 shift cycles, 29.9 us at 100 MHz, against 4,583 cycles
+  and 45.8 us, 34.7% less. Chain 5 (fill) keeps its 2,520 flops. The
+  specification gives the design in section Balanced chains at the top.
+- The flops of each share are chosen by location, in lanes along a route
+  from `u_part3`'s scan pins down the spine to the scan-out ports, so no
+  new scan net crosses the die: the longest new hop is 72 um, where
+  release 1.1 had hops of 222 um and four nets of about 283 um from
+  `u_part3` to the ports.
+- The floorplan and scan check groups chains 0 to 4 on `clk_core` and
+  counts each partition chain in the partition's database, so it fails
+  release 1.1's stitch (spread 1,991). Two new faults are planted in every
+  release run, one for its balance item and one for the top's scan shift
+  simulation.
+- The RTL, the scan ports and their pins, the partitions and their
+  database, the outline, macro places, bumps and grid are those of release
+  1.1, and the bench is unchanged.
 
 ## Targets and measured results
 
-Every figure is from run `release-1.1` (commit 42e0ec7), except where
-another run is named. The release 1.0 figure follows in parentheses where it
+Every figure is from run `release-1.2-1` (commit efe63ab), except where
+another run is named. The release 1.1 figure follows in parentheses where it
 moved. SRAM timing rests on
 the kit's typical-only fakeram views, and the top's own timing on the
 partitions' abstracts, so those figures are estimates. Flat timing reads
@@ -72,20 +85,23 @@ both netlists with their SPEF.
 | mutants caught, all and control | 85% and 70% | partition 29 of 30 and 20 of 20 (30 of 30 with its own-port bench); top 29 of 30 and 20 of 20 |
 | line and branch coverage | 90% | partition 99.4% and 99.1% (100% with its own-port bench); top 99.8% and 99.7% |
 | `filter_part` setup at SS, hold at FF | 0 ps | +10.2 ps, +5.2 ps |
-| `sampler` setup at SS, hold at FF | 0 ps | +23.7 ps, +5.0 ps (+30.6 ps, +3.1 ps) |
-| flat timing across the hierarchy | 0 ps in both modes at SS and FF | setup +22.3 ps at SS, hold +5.0 ps at FF (+3.1 ps); 0 unconstrained endpoints in both modes |
-| slew, clock slew at TT | 227 ps, 60 ps | no pin over; 59.2 ps partition, 47.0 ps top (52.8 ps) |
+| `sampler` setup at SS, hold at FF | 0 ps | +21.0 ps, +2.8 ps (+23.7 ps, +5.0 ps) |
+| flat timing across the hierarchy | 0 ps in both modes at SS and FF | `func`: setup +21.0 ps at SS (+22.3 ps), hold +2.8 ps at FF (+5.0 ps); `shift`: setup +816.1 ps at SS, hold +2.8 ps at FF; 0 unconstrained endpoints in both modes |
+| slew, clock slew at TT | 227 ps, 60 ps | no pin over; 59.2 ps partition, 46.7 ps top (47.0 ps) |
 | `filter_part` cells | about 26,000 | 24,805 synthesized, 26,891 routed |
-| `sampler` own cells | about 16,000 | 27,105 synthesized, 36,960 routed (27,953 and 35,329) |
-| whole design | about 120,000 cells, 36 macros | 144,524 cells, 36 macros (142,893) |
+| `sampler` own cells | about 16,000 | 27,105 synthesized, 36,827 routed (36,960) |
+| whole design | about 120,000 cells, 36 macros | 144,391 cells, 36 macros (144,524) |
 | die area at RTL freeze | at most 11,548 um2 and 102,541 um2 | 11,548 um2 (107.46 um square), 102,541 um2 (320.22 um square) |
-| start utilization | 54% partition, 52% top, frozen with the outlines | 54.0%, 52.33% of the fixed core (52.08%) |
-| SLVT share | at most 35% at each level | 34.2% and 24.5% synthesized; 26.4% and 14.8% routed |
+| start utilization | 54% partition, 52% top, frozen with the outlines | 54.0%, 52.33% of the fixed core |
+| SLVT share | at most 35% at each level | 34.2% and 24.5% synthesized; 26.4% and 15.0% routed (14.8%) |
 | plain channels between partitions | at most 12 um | 4.476 um |
 | static IR drop | 0.5% partition, 2.0% top | 0.238% VSS and 0.215% VDD; 1.32% VSS and 0.93% VDD |
-| power on the `workload` run, TT | none stated | 24.56 mW a partition, 122.6 mW in all (124.7 mW) |
+| power on the `workload` run, TT | none stated | 24.56 mW a partition, 122.7 mW in all (122.6 mW) |
 | DRC, LVS | sign-off | clean at both levels |
-| scan shift through every chain | every chain | 4 of 4 partition chains, 6 of 6 top chains; top chains 0 to 3 of 2,592 to 2,596 flops through the partitions, chain 4 (core) 4,583 (4,269), chain 5 (fill) 2,520 (1,402) |
+| scan shift through every chain | every chain | 4 of 4 partition chains, 6 of 6 top chains |
+| core scan chains of the top, balanced (release 1.2) | within one flop of each other on a clock | chains 0 to 3 of 2,992 flops (2,592 or 2,596 in the partitions, 400 or 396 at the top), chain 4 of 2,991 (4,583), spread 1 (1,991); chain 5 (fill) 2,520 |
+| shift cycles of a load at 100 MHz | none stated | 2,992 cycles, 29.9 us (4,583 cycles, 45.8 us) |
+| scan wiring of the top, routed | none stated | hop length 23,895 um (21,652), scan-only nets 9,527 um (10,784); longest new hop 72.0 um (222.2 um); longest hop the RTL's link from `scan_in[0]` to `u_part0`, 406.8 um, as before |
 | withdrawn 256x128 shape | in no netlist | none |
 | fill port acceptance, `fill_valid` held high | goal of release 1.1: at least 990 beats per 1,000 `clk_fill` cycles in the lowest of eight windows | 1,000 in every window (594) |
 | pixel rate of a miss-heavy stream | goal of release 1.1: at least 450 per 1,000 cycles | 456 (432) |
@@ -110,15 +126,15 @@ simulation of every chain at both levels (`make scan-sim-filter_part`,
 `make scan-sim-sampler`), the floorplan and scan check
 (`make check-floorplan-filter_part`, `make check-floorplan-sampler`) and
 the check that no netlist names the withdrawn 256x128 shape
-(`make check-withdrawn`). Each is planted with a fault in every release
-run, from the `[[fault]]` entries of both sign-off configurations and the
+(`make check-withdrawn`). Each of these checks is planted with a fault in
+every release run, from the `[[fault]]` entries of both sign-off configurations and the
 scripts and patches in `tests/faults/`, and must fail on it with its own
 failure line:
 
 | check | fault |
 |---|---|
-| floorplan and scan check | a scan chain cut at its middle flop in the routed database (chain 0 of the partition, chain 4 of the top) |
-| scan shift simulation | the same cut in the partition |
+| floorplan and scan check | a scan chain cut at its middle flop in the routed database (chain 0 of the partition, chain 4 of the top); one flop of the top's chain 1 moved into chain 0 (2,993 against 2,991), which fails the balance item |
+| scan shift simulation | the same cut in the partition; the top's chain 0 cut halfway along its top segment, behind the four partitions |
 | four-state reset simulation | the request port's skid buffer count left without reset |
 | fill FIFO unit bench | a FIFO that raises `fill_ready` only while six entries are committed, so that seven of eight are usable |
 | flat timing, `func` at SS | the partition's SPEF cut to its first net, and the core clock cut to 900 ps |
@@ -126,10 +142,14 @@ failure line:
 | check-targets | `u_part2` moved 10.8 um south, a 15.3 um channel |
 | withdrawn-shape check | a partition netlist whose first tap macro is a `fakeram_256x128` |
 
+`make scan-wire-sampler` reports the top's scan hops and scan wire on the
+routed database. It is a report, not a check, and fails only when a chain
+cannot be walked, as it did once on a database with chain 0 cut.
+
 ## Use
 
 The test command is `bash .ci/run`, which runs `make ci`. In a fresh clone
-with an empty HOME, at commit 9e12516, it passed its 14 steps in 681 s on
+with an empty HOME, at commit 3f0f2d7, it passed its 14 steps in 933 s on
 this machine:
 
 - the model's unit tests and a check that the cases are current,
@@ -142,6 +162,9 @@ this machine:
   simulation on that database,
 - the top's synthesis and its early sign-off, and the withdrawn-shape
   check.
+
+CI does not run the top's placement, so the top's scan stitch, its balance
+and its shift simulation are judged by `make signoff` only.
 
 ## Tools
 
@@ -177,7 +200,7 @@ used. The flow builds a run-time copy of the ASAP7 platform under
   `rtl/row_sequencer.sv:77`, but under the release bars only a level's own
   bench counts, so that mutant is the partition's survivor there, and its
   two lines are the only ones not covered.
-- The whole design has 144,524 cells against the estimate of about
+- The whole design has 144,391 cells against the estimate of about
   120,000, since the top's own logic is about twice its estimate (review
   finding R16). The locked cell limits (52,000 for the partition and 32,000
   for the top) are twice the requirements' estimates of each level.
@@ -185,12 +208,26 @@ used. The flow builds a run-time copy of the ASAP7 platform under
   cycle for a valid slot, at the clock phases where a fill edge meets a
   core edge. A beat 0 that waits three cycles or more loses fill beats
   (`tb/README.rst`, section Fill FIFO round trip).
-- The top's chain 4 holds all 4,583 of its own core flops and sets the
-  shift time, while chains 0 to 3 hold 2,592 to 2,596 flops of the
-  partitions. Chains of the two clocks cannot share flops without lockup
-  latches, and moving top flops onto chains 0 to 3 would bring the core
-  chains to about 2,990 each. Release 1.1 keeps the chains as they were
-  stitched before and only adds the new flops to chains 4 and 5.
+- The balanced chains cost scan wire: the hops of all chains add up to
+  23,895 um against 21,652 um in release 1.1 (10% more), though no new hop
+  is longer than 72 um. The route of chain 4 turns at the foot of the
+  spine's west edge, so the south strip's flops that it takes fall into a
+  few wide sections there (`flow/sampler/scan_bands.py`).
+- The scan script that both levels share (`flow/scan/scan_replace.tcl`)
+  still removes any driver behind a scan output that it is given, tie or
+  not. The top's floorplan hook stops the flow before that on any driver
+  but tie cells and buffers; the partition, whose scan outputs are all tied
+  in its RTL, runs the shared script unguarded, since changing it would
+  redo the partition.
+- The RTL's links from `scan_in[3:0]` to `u_part0` (about 407 um) and
+  between the partitions (103 to 216 um) are the longest scan hops, as in
+  every release.
+- The top's stitch reports under message numbers FLW-0731 to FLW-0751,
+  some of which the clock and ECO scripts use too, so a number alone does
+  not name the script in a log.
+- The hold margin at FF is 2.8 ps, on the fill port input `fill_data[28]`
+  into its FIFO entry (5.0 ps in release 1.1); the scan change does not
+  touch that path, whose margin moved with the new placement.
 - The reset sweep reaches the end of the anchor's round trip only for a
   fill FIFO of up to eight entries, the number of beats behind the anchor
   that the case files give.
