@@ -405,8 +405,8 @@ partitions, the outline, the macro places and the grid stay as released.
        with chain 0 named stops with "scan_out[0] is driven by u_part3
        (filter_part)". The floorplan and scan check on the top's placed
        and routed databases (every chain stitched, four partitions) and
-       the top's scan shift simulation, runs ``top-route-10`` and
-       ``release-1.2-1``
+       the top's scan shift simulation, runs ``top-route-10``,
+       ``release-1.2-1`` and ``release-1.2``
    * - R26
      - Equal bands do not balance chains that already hold partition
        flops. With chains 0 to 4 on ``clk_core``, an equal split gives each
@@ -421,7 +421,7 @@ partitions, the outline, the macro places and the grid stay as released.
        add up to the top's 4,583 core scan flops.
      - the floorplan and scan check's balance item: lengths 2,992, 2,992,
        2,992, 2,992 and 2,991 on ``clk_core``, spread 1 (runs
-       ``stitch-gp-1``, ``top-route-10``, ``release-1.2-1``)
+       ``stitch-gp-1``, ``top-route-10``, ``release-1.2-1`` and ``release-1.2``)
    * - R27
      - The scan insertion entry of the top's sign-off configuration lists
        only ``scan_in[4:5]`` and ``scan_out[4:5]``. With a tail segment,
@@ -432,7 +432,7 @@ partitions, the outline, the macro places and the grid stay as released.
      - Fixed with release 1.2: the entry also names ``scan_out[0]`` to
        ``scan_out[3]``, held at ``scan_en`` = 0, and its reason says why.
      - ``signoff run`` of the top on the routed database (runs
-       ``signoff-top-4`` and ``release-1.2-1``)
+       ``signoff-top-4``, ``release-1.2-1`` and ``release-1.2``)
    * - R28
      - The checks that are to judge the balance cannot fail at the top. The
        top's targets gave chain clocks only for chains 4 and 5, and the
@@ -452,7 +452,7 @@ partitions, the outline, the macro places and the grid stay as released.
      - run ``balance-r11-1``: the check on release 1.1's routed database
        fails the balance item (lengths 2,592, 2,596, 2,592, 2,596, 4,583,
        spread 1,991). Both faults planted and caught in runs
-       ``stitch-gp-1`` and ``release-1.2-1``
+       ``stitch-gp-1``, ``release-1.2-1`` and ``release-1.2``
    * - R29
      - The top's flow leaves the test ports free, and the scan-input checks
        of the kit's scan flops have no condition, so every new hop is timed
@@ -464,5 +464,5 @@ partitions, the outline, the macro places and the grid stay as released.
      - Fixed with release 1.2: tail segments (R25), and flat timing in both
        modes at SS and FF among the release's judges.
      - flat timing in ``func`` and ``shift`` at SS and FF with 0
-       unconstrained endpoints, and its faults caught (runs ``flat-4`` and
-       ``release-1.2-1``)
+       unconstrained endpoints, and its faults caught (runs ``flat-4``,
+       ``release-1.2-1`` and ``release-1.2``)

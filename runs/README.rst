@@ -342,6 +342,20 @@ routing.
      - 0
      - 36,827 (top), 26,891 (partition)
      - 5,651 (top), 3,573 (partition)
+   * - release-1.2
+     - ``filter_part`` and ``sampler``, ``make signoff`` from an empty build
+       folder at commit 711e2d6
+     - finish, ECO (11 and 179 hold swaps), ``signoff run --release`` PASS
+       at both levels (30 and 31 checks, faults 3 of 3 and 9 of 9); flat
+       timing and every own check pass (12 of 12). Netlists, views and
+       layout equal ``release-1.2-1``'s
+     - +21.0 (top), +10.2 (partition)
+     - 0
+     - +2.8 (top), +5.2 (partition)
+     - 0
+     - 0
+     - 36,827 (top), 26,891 (partition)
+     - 5,651 (top), 3,573 (partition)
 
 Bench runs after release 1.0
 ----------------------------
@@ -555,7 +569,8 @@ pictures ``filter_part_placed.png`` and ``filter_part_routed.png`` are of
 ``place-2`` and ``release-1``, which drew the latter the same as
 ``route-7``. ``sampler_placed.png`` is of ``top-route-10``, whose placed
 database ``release-1.2-1`` repeated byte for byte, and ``sampler_routed.png``
-of ``release-1.2-1``: the fill FIFO and its eight entries stand in the middle
+of ``release-1.2-1``, whose layout ``release-1.2`` repeated (klayout's
+LayoutDiff finds the two GDS files equal): the fill FIFO and its eight entries stand in the middle
 of the south strip, between the fill pins and the spine, as the FIFO of
 release 1.0 did. The figures of
 each full ``signoff run`` are in ``signoff.csv``, which the command writes.

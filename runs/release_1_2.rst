@@ -1,5 +1,61 @@
-Release 1.2, first release run (run release-1.2-1)
-==================================================
+Release 1.2 (runs release-1.2 and release-1.2-1)
+================================================
+
+Release run (run release-1.2)
+-----------------------------
+
+Run ``release-1.2`` is one ``make signoff`` at commit 711e2d6 in a fresh
+clone, with an empty build folder and 8 threads, on a machine that ran
+nothing else. It rebuilt both levels from the RTL to GDS with the timing
+ECO, wrote the hand-off views, ran ``signoff run --release`` on
+``filter_part`` and then on ``sampler``, and ran the project's own checks.
+It took 184 minutes: about 46 for the partition, 62 for the top and 77 for
+the sign-off runs and checks. ``scripts/signoff.sh`` ended with
+``12 passed, 0 failed``.
+
+::
+
+  SIGNOFF PASS filter_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS sampler: 31 passed; not applicable: frozen, antenna, rebuilt
+
+  filter_part  faults 3 of 3 items passed; record 20 of 20 items passed
+  sampler      faults 9 of 9 items passed; record 23 of 23 items passed; goals 5 of 5
+  sampler
+  slack setup/func/SS   0.021013 ns (at least 0), u_coord_pipe/u_scale_x/origin[2]$_DFF_P_/QN to u_issue_unit/corner_x[6]$_DFFE_PP_/D
+  slack hold/func/FF    0.002752 ns (at least 0), fill_data[28] to u_fill_fifo/port_entry[28]$_DFF_P_/D
+  slack setup/shift/SS  0.81615 ns (at least 0), u_fill_fifo/storage[2].word[139]$_DFF_P_/QN to u_fill_fifo/head_data[139]$_DFF_P_/D
+  slack hold/shift/FF   0.002752 ns (at least 0), fill_data[28] to u_fill_fifo/port_entry[28]$_DFF_P_/D
+  faults wide_partition_channel  the command exited with 2 and printed 'FAIL sampler channels between partitions'
+  mutants               note: survivor 13 (all): rtl/row_sequencer.sv:181, in the logic of u_part3.u_sequencer.read_odd_address
+
+  own checks (scripts/signoff.sh)
+  PASS flat timing of sampler, 0 of 4 sessions failed
+       func SS setup +21.0 ps, FF hold +2.8 ps; shift SS setup +816.1 ps, FF hold +2.8 ps; 0 unconstrained endpoints
+  PASS targets of filter_part and sampler, 0 failed
+  PASS sampler scan chain balance: lengths 2992 2992 2992 2992 2991 2520, spread 1 within a clock
+  PASS scan shift of sampler, 6 chains, 0 failed (chains 0 to 4 in 3248 shift cycles, chain 5 in 2776)
+  scan wiring: hops 7125, hop length 23895 um; scan-only nets 2628, routed 9527 um
+
+The fault that the first run could not judge, ``wide_partition_channel``,
+passes its clean run and fails on its fault, so the fix of commit ee6e48f
+holds in a release run. Every own check passed: flat timing, the design
+targets, the reset X simulation, the fill FIFO round trip, the
+withdrawn-shape check, the floorplan and scan check and the scan shift
+simulation of both levels, and the scan wiring report.
+
+The run rebuilt the design of ``release-1.2-1``. The synthesized and final
+netlists, the three Liberty views and the LEF of both levels, and the
+top's placed database, are those of ``release-1.2-1`` byte for byte (md5);
+the GDS files of both levels hold the same layout (klayout's LayoutDiff),
+and the SPEF files differ only in their date line. Every item of both
+sign-off reports carries the same text as in ``release-1.2-1``, but for
+the build folder's name, the fixed fault and the simulation time, so the
+figures below, measured in ``release-1.2-1``, are this release's. It ran 34
+minutes shorter than ``release-1.2-1``, which shared the machine's cores
+with other runs.
+
+First release run (run release-1.2-1)
+-------------------------------------
 
 Run ``release-1.2-1`` is one ``make signoff`` at commit efe63ab in a fresh
 clone, with an empty build folder and 8 threads. It rebuilt both levels from
@@ -17,8 +73,8 @@ core flops ends each of chains 0 to 3, behind ``u_part3``, and chain 4
 keeps the rest (Elecampane-TU sampler specification, section Balanced
 chains at the top).
 
-Sign-off
---------
+Sign-off of release-1.2-1
+-------------------------
 
 The partition passes under the release bars. The top fails on one item of
 its ``faults`` check, with the locked testbench and nothing on the pending
@@ -58,8 +114,8 @@ and failed on the clean copy too. The own check ``targets`` in
 top's check the partition's final database; it touches no flow input.
 On the same databases, ``make check-targets`` then passes, and with the
 fault's partition moved 10.8 um south it fails with "FAIL sampler
-channels between partitions: west 15.276 um". The release run is to be
-repeated at that commit.
+channels between partitions: west 15.276 um". The release run was
+repeated at a later commit as ``release-1.2`` (above).
 
 The other eight faults of the top were caught, the two new ones among them,
 and the partition's three.
@@ -191,6 +247,7 @@ What was not run
 
 The kit has no LVS deck, so sign-off traces the GDS's metal to the cells'
 pins, and its DRC deck runs on a drawn share of the die's windows. CI does
-not place the top, so the stitch is judged in this run only. No ATPG was
+not place the top, so the stitch is judged by ``make signoff``
+and the working runs only. No ATPG was
 run: the chains are judged by their lengths, their shift simulation and
 their timing.

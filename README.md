@@ -13,35 +13,34 @@ normalizes the sums through a reciprocal. The design is closed on ASAP7 at
 
 <img src="runs/sampler_routed.png" alt="sampler after routing" width="360">
 
-`sampler` after routing in run `release-1.2-1`: the four partitions in the
+`sampler` after routing in run `release-1.2-1`, whose layout `release-1.2`
+repeated: the four partitions in the
 corners of the upper part, the spine between them, the guide macros beside
 the south partitions, and every port on the south edge.
 
 ## Status
 
-The released design is still release 1.1, run `release-1.1` at commit
-42e0ec7 (`runs/release_1_1.rst`); release 1.0 is run `release-1` at commit
-6fd17e2 (`runs/release.rst`). Both stay buildable from their commits.
-
-Release 1.2, which balances the top's scan chains, is built and measured
-but not yet signed off. Its first release run, `release-1.2-1`, is one
-`make signoff` from an empty build folder at commit efe63ab
-(`runs/release_1_2.rst`):
+The released design is release 1.2, run `release-1.2` at commit 711e2d6
+(`runs/release_1_2.rst`): one `make signoff` from a fresh clone with an
+empty build folder and 8 threads, 184 minutes in all.
 
 - `filter_part` ends SIGNOFF PASS in `signoff run --release` with 30 checks
   passed, its faults 3 of 3 caught.
-- `sampler` ends SIGNOFF FAIL: 30 checks passed and `faults` failed, 8 of 9
-  faults caught, both new ones among them. The ninth,
-  `wide_partition_channel`, failed without its fault: `make check-targets`
-  ran the top's floorplan check without the partition's database, so
-  chains 0 to 3 could not be traced. The same made the own check
-  `targets` fail in `scripts/signoff.sh` (10 passed, 2 failed: the top's sign-off and `targets`). Commit ee6e48f gives
-  check-targets the partition's database; it changes no flow input, and
-  check-targets then passes on the same databases and fails on the
-  fault's widened channel.
-- The release run is to be repeated at the fixed commit. Until it passes,
-  the figures below are those of `release-1.2-1`, measured on the design
-  that the repeat will rebuild.
+- `sampler` ends SIGNOFF PASS with 31 checks passed, its faults 9 of 9
+  caught, both new ones among them; record 23 of 23, goals 5 of 5.
+- `scripts/signoff.sh`: 12 passed, 0 failed.
+
+The first release run of release 1.2, `release-1.2-1` at commit efe63ab,
+failed the top's sign-off on one fault's clean run and the own check
+`targets`, since `make check-targets` ran the top's floorplan check without
+the partition's database; commit ee6e48f fixed that in
+`scripts/check_targets.py` alone. `release-1.2` rebuilt the same design:
+its netlists, Liberty views and LEFs of both levels equal those of
+`release-1.2-1` byte for byte, its GDS of both levels the same layout, and
+every sign-off item the same text but the fixed fault's. Release 1.1 is run
+`release-1.1` at commit 42e0ec7 (`runs/release_1_1.rst`), release 1.0 run
+`release-1` at commit 6fd17e2 (`runs/release.rst`); both stay buildable
+from their commits.
 
 Release 1.2 balances the top's five core scan chains, and changes only the
 top's flow, checks and faults:
@@ -70,8 +69,8 @@ top's flow, checks and faults:
 
 ## Targets and measured results
 
-Every figure is from run `release-1.2-1` (commit efe63ab), except where
-another run is named. The release 1.1 figure follows in parentheses where it
+Every figure is from run `release-1.2` (commit 711e2d6), which repeated
+every figure of `release-1.2-1`, except where another run is named. The release 1.1 figure follows in parentheses where it
 moved. SRAM timing rests on
 the kit's typical-only fakeram views, and the top's own timing on the
 partitions' abstracts, so those figures are estimates. Flat timing reads
