@@ -148,8 +148,8 @@ cannot be walked, as it did once on a database with chain 0 cut.
 ## Use
 
 The test command is `bash .ci/run`, which runs `make ci`. In a fresh clone
-with an empty HOME, at commit 79044a3, it passed its 14 steps in 760 s on
-this machine (and in 933 s at commit 3f0f2d7):
+with an empty HOME, at commit b65c796, it passed its 14 steps in 670 s on
+this machine (760 s at commit 79044a3, 933 s at commit 3f0f2d7):
 
 - the model's unit tests and a check that the cases are current,
 - `signoff run --only lock,design,bench,mutants,coverage` on the top and
