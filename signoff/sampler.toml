@@ -121,10 +121,10 @@ ports = ["scan_in[4]", "scan_in[5]", "scan_out[0]", "scan_out[1]", "scan_out[2]"
 stage = "layout"
 reason = "the flow swaps the top's flops, all but those of the synchronizers, for scan flops, stitches chains 4 (core) and 5 (fill) between their ports, and appends a tail segment of top core flops to each of chains 0 to 3 between u_part3's scan output and scan_out[0] to scan_out[3], which the RTL drives from u_part3"
 
-# FILL PORT AT ONE BEAT A FILL CLOCK (release 1.1)
+# FILL PORT AT ONE BEAT A FILL CLOCK
 # The lowest of the eight fill windows of the misses run, free and replacing
 # tap tiles at the four phases of clk_fill against clk_core, and the pixel
-# rate of the miss stream, as the fill FIFO depth change sets them.
+# rate of the miss stream, as the fill FIFO depth sets them.
 [[goal]]
 figure = "bench_fill_beats_per_kcycle"
 min = 990

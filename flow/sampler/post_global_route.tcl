@@ -1,13 +1,12 @@
 # SCAN LINKS INTO THE PARTITIONS
 # The RTL's scan links into the partitions run a few hundred um through
-# buffers that repair places along the placement's Steiner trees. In run
-# release-1.3 the last buffer into u_part0's scan_in[0] lay 45 um west of
-# the spine, and its 170 um of M2 and M3 up the channel to the pin gave
-# 234.9 ps of slew at SS against the limit of 227 ps, which no swap could
-# mend. A buffer that drives a partition's scan input alone and whose stage
-# runs more than a quarter longer than the straight line moves to the middle
-# of that stage, joins the region it lands in, and its nets are routed
-# again, after the repair that global routing does.
+# buffers that repair places along the placement's Steiner trees. A last
+# buffer placed off the spine leaves a long detour up the channel to the
+# partition's pin, whose slew at SS can pass the limit of 227 ps where no
+# swap mends it. A buffer that drives a partition's scan input alone and
+# whose stage runs more than a quarter longer than the straight line moves
+# to the middle of that stage, joins the region it lands in, and its nets
+# are routed again, after the repair that global routing does.
 proc pin_point { iterm } {
   set box [$iterm getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]

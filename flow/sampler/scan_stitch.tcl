@@ -320,10 +320,10 @@ foreach chain $chain_list {
 
 # BUFFERS AT THE CHAIN ENDS
 # A buffer that serves a scan port alone stays where global placement put it
-# for the provisional chain end. In run release-1.3 that left the buffer of
-# scan_out[4] over u_part3, out of the legaliser's reach. Each such buffer
-# moves onto the line from its port to the chain's new end flop. The RTL's
-# links from scan_in to u_part0 are left as placed.
+# for the provisional chain end, which can lie over a partition, out of the
+# legaliser's reach. Each such buffer moves onto the line from its port to
+# the chain's new end flop. The RTL's links from scan_in to u_part0 are
+# left as placed.
 proc centre { inst } {
   set box [$inst getBBox]
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
