@@ -155,7 +155,7 @@ their SE pin is held at 1, which makes true the condition
 ``(ENA) + (!ENA * SE)`` of the kit's falling CLK to GCLK arc, and OpenSTA
 then disables the gate's rising arc, which has no condition. A flat timing
 run of the netlists with the kit's Liberty files as they are leaves the
-4,096 registers behind the gates untimed in ``shift``. Our flat timing
+4,096 registers behind the gates untimed in ``shift``. The project's flat timing
 reads copies without that condition on the falling timing arc (run
 ``flat-shift-2``), and every endpoint is then timed in both modes.
 
@@ -249,8 +249,8 @@ port.
 Seeds 2 to 4 give the same windows in both releases. The sign-off
 configuration of the top holds the release 1.1 figures to at least 990
 beats and 450 pixels. The miss stream is 2 pixels per 1,000 cycles below
-the plain trial. We put that down to the head register, through which fill
-control sees each beat one core cycle later, but have not measured it
+the plain trial. The likely cause is the head register, through which fill
+control sees each beat one core cycle later; it has not been measured
 apart.
 
 An entry is free again only after a round trip through both domains. The
@@ -266,9 +266,9 @@ Guide tiles stay at 625 beats per 1,000 fill cycles at most, because a
 guide beat needs two core cycles for its bank writes. The depth does not
 change that. At 1,000 beats per 1,000 cycles a tap tile of 32 beats takes
 32 fill cycles (40 ns), against about 53 cycles (66 ns) with four entries.
-The miss-heavy stream runs 9% below the hit rate, against 14% before. We
-have not separated how much of the rest comes from passes waiting for tiles
-under the replacement rule.
+The miss-heavy stream runs 9% below the hit rate, against 14% before. How
+much of the rest comes from passes waiting for tiles under the replacement
+rule has not been separated.
 
 Pin order
 ---------

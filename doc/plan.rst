@@ -20,9 +20,9 @@ Each partition's tap cache is built from eight ``fakeram7_128x64`` macros
 instead, at the same read latency. The guide cache uses four
 ``fakeram_256x64`` macros. The design holds 36 macros.
 
-We take the paper "Fast S-box Substitution Instructions and their Hardware
+The paper "Fast S-box Substitution Instructions and their Hardware
 Implementation for Accelerating Symmetric Cryptographic Processing" (section
-III, the parallel substitution box unit) as background for the replicated
+III, the parallel substitution box unit) serves as background for the replicated
 small lookup tables. Each tap lane holds its own copy of the range table, so
 that all lanes look up in the same cycle.
 
@@ -792,7 +792,7 @@ Floorplan
 ---------
 
 Both outlines are square. Start utilization is 54% in the partition and 52%
-at the top, where the partitions count as macros. We size both from about
+at the top, where the partitions count as macros. Both are sized from about
 0.1 um2 a placed cell and the macro outlines of the kit's LEF views
 (16.72 x 21.6 um for ``fakeram7_128x64``, 16.72 x 42.0 um for
 ``fakeram_256x64``).

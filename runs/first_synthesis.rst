@@ -43,7 +43,7 @@ The top's own logic first came to 55,505 cells, over the sign-off bar of
      - 12,749
      - queue entries holding four full pixels
 
-We changed the design at these causes. A non-quad request is now split
+The design was changed at these causes. A non-quad request is now split
 into its four passes in the request register, so the coordinate pipeline
 scales one pixel a cycle with two multipliers, and a quad's second column
 and row come from u(x + 1) = u(x) + scale. The issue queue entries shrink

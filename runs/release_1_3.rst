@@ -109,7 +109,7 @@ west of the spine, and drove about 170 um of M2 and M3 up the channel to
 the pin at (108.4, 316.7) um. The timing ECO swapped it to SLVT (``slew
 round 2: 1 pins over 210 ps, 0 drivers swapped``), which was not enough.
 
-We tried an ECO on the routed database first: move the buffer, take up
+An ECO on the routed database was tried first: move the buffer, take up
 its two nets and route them again in a session of their own. Detailed
 placement moved the buffer alone (0.3 um) and global routing routed the
 two nets alone, but the detailed router, loaded from the database without
@@ -159,7 +159,7 @@ flow and 92 for this run, side by side with the own checks):
 The record check compares the run's main figures with ``runs/signoff.csv``,
 which still held release 1.2's. The new synthesis has 555 fewer cells and
 the routed top 138.6 um2 less cell area, both just past the 2% that the
-check allows; every other figure lies within it. We renewed the record
+check allows; every other figure lies within it. The record was renewed
 from the same build with ``signoff run --record`` on the checks that give
 its figures (size and placement, then slack, power and routing), so the
 file now holds release 1.3's figures. A working ``signoff run`` of the top
