@@ -400,6 +400,21 @@ routing.
      - 0
      - 35,921 (top), 26,891 (partition)
      - 5,513 (top), 3,573 (partition)
+   * - release-1.3-2
+     - ``filter_part`` and ``sampler``, ``make signoff`` from an empty build
+       folder at commit 09a4e33
+     - finish, ECO (1 clock driver and 11 hold swaps; 13 setup and 124 hold
+       swaps), ``signoff run --release`` PASS at both levels (30 and 31
+       checks, faults 3 of 3 and 9 of 9, record 20 of 20 and 23 of 23);
+       flat timing and every own check pass (10 of 10). Netlists and layout
+       equal ``release-1.3`` (start 3)'s
+     - +15.0 (top), +10.2 (partition)
+     - 0
+     - +3.6 (top), +5.2 (partition)
+     - 0
+     - 0
+     - 35,921 (top), 26,891 (partition)
+     - 5,513 (top), 3,573 (partition)
 
 Bench runs after release 1.0
 ----------------------------

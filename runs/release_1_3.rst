@@ -1,5 +1,5 @@
-Release 1.3 (run release-1.3)
-=============================
+Release 1.3 (runs release-1.3-2 and release-1.3)
+================================================
 
 Release 1.3 repairs the reset behaviour of the request and result links.
 ``req_ready`` and ``res_valid`` were registers cleared by the synchronous
@@ -9,6 +9,61 @@ core register was being cleared. Both are now their register ANDed with
 ``core_rst_n``, which the reset synchronizer asserts asynchronously, as
 ``fill_ready`` already was with the fill domain's reset. The partition is
 unchanged. The top was laid out again from its synthesis.
+
+Release run (run release-1.3-2)
+-------------------------------
+
+Run ``release-1.3-2`` is one ``make signoff`` at commit 09a4e33 in a fresh
+clone, with an empty build folder and 8 threads; a CI run of about 16
+minutes shared the machine at its start. It rebuilt both levels from the
+RTL to GDS with the timing ECO, wrote the hand-off views, ran ``signoff
+run --release`` on ``filter_part`` and then on ``sampler``, and ran the
+project's own checks. It took 225 minutes: 45 for the partition, 73
+for the top and about 105 for the sign-off runs and checks.
+``scripts/signoff.sh`` ended with ``12 passed, 0 failed``.
+
+::
+
+  SIGNOFF PASS filter_part: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS sampler: 31 passed; not applicable: frozen, antenna, rebuilt
+
+  filter_part  faults 3 of 3 items passed; record 20 of 20 items passed; goals 1 of 1
+  sampler      faults 9 of 9 items passed; record 23 of 23 items passed; goals 5 of 5
+  sampler
+  slack setup/func/SS   0.014981 ns (at least 0), u_request_port/width[0]$_SDFFE_PN0P_/QN to u_issue_unit/corner_select[9]$_SDFFCE_PP0P_/D
+  slack hold/func/FF    0.00359 ns (at least 0), fill_data[246] to u_fill_fifo/port_entry[246]$_DFF_P_/D
+  slack setup/shift/SS  0.81453 ns (at least 0), u_fill_fifo/storage[2].word[23]$_DFF_P_/QN to u_fill_fifo/head_data[23]$_DFF_P_/D
+  electrical slew/func/SS  0 pins over; worst u_spine2/pix_origin_x[1]$_DFF_P_/D 0.175 ns (at most 0.227)
+  clocks slew/func/TT   40.08 ps (at most 60), u_spine3/tap_wdata[52]$_DFF_P_/CLK; 0 of 7125 pins over
+  mutants               note: survivor 13 (all): rtl/row_sequencer.sv:181, in the logic of u_part3.u_sequencer.read_odd_address
+
+  own checks (scripts/signoff.sh)
+  PASS flat timing of sampler, 0 of 4 sessions failed
+       func SS setup +15.0 ps, FF hold +3.6 ps; shift SS setup +814.5 ps, FF hold +3.6 ps; 0 unconstrained endpoints
+  PASS targets of filter_part and sampler, 0 failed (design cell count 143485)
+  PASS reset X simulation of sampler: 610 core cycles after the power-on reset, 3546 output checks, 0 unknown
+  PASS fifo round trip: H = 0 and H = 1 take one beat every fill cycle in every case, all data checks pass
+  PASS withdrawn shape: 55 netlists read, 0 missing, 0 name fakeram_256x128
+  PASS floorplan check of filter_part, 0 failed; PASS floorplan check of sampler, 0 failed
+  PASS sampler scan chain balance: lengths 2992 2992 2992 2992 2991 2520, spread 1 within a clock
+  PASS scan shift of filter_part, 4 chains, 0 failed
+  PASS scan shift of sampler, 6 chains, 0 failed (chains 0 to 4 in 3248 shift cycles, chain 5 in 2776)
+  scan wiring: hops 7125, hop length 24939 um; scan-only nets 2809, routed 10322 um
+
+The flow's log of the top shows the two scan hooks at work: the stitch
+moved 4 scan port buffers onto the line from their port to the chain end
+(FLW-0752), and the hook after global routing moved one scan link buffer,
+``wire10475`` in front of ``u_part0/scan_in[0]``, to the middle of its
+stage (FLW-0771, FLW-0772). Detailed routing of the top ended with 0
+violations. The timing ECO swapped 13 cells to SLVT for setup and 124 for
+hold, and found no pin over 210 ps of slew; the partition's ECO swapped
+one clock driver and slowed 11 cells for hold.
+
+The top's netlist (``1_2_yosys.v`` and ``6_final.v``) and DEF, and the
+partition's netlist, are byte for byte those of the third start of run
+``release-1.3`` below, so its figures and pictures stand for this run too.
+The committed pictures (``runs/sampler_routed.png``,
+``runs/sampler_placed.png``) show this layout.
 
 Bench before and after the repair
 ---------------------------------
@@ -31,8 +86,8 @@ and 1,000 fill beats per 1,000 cycles). The top's mutants are caught 29 of
 30 (survivor ``rtl/row_sequencer.sv:181``, as before) and line coverage is
 99.757%, 822 of 824 lines.
 
-The run
--------
+Run release-1.3 (three starts)
+------------------------------
 
 Run ``release-1.3`` is one fresh clone with an empty build folder and 8
 threads, on a machine that ran little else. ``make signoff`` was started
@@ -220,8 +275,10 @@ them after its two sign-off steps, all passed:
      - 23,895 um, 72.0 um
      - 24,939 um, 132.1 um (``port_entry[235]`` to ``scan_out[5]``)
 
-What was not run
-----------------
+What run release-1.3 did not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``release-1.3-2`` above made both of these.
 
 - Start 3 did not run the partition's ``signoff run`` again. The partition
   was not rebuilt after start 1 (its stage stamps and ``6_final.gds`` are

@@ -13,53 +13,47 @@ normalizes the sums through a reciprocal. The design is closed on ASAP7 at
 
 <img src="runs/sampler_routed.png" alt="sampler after routing" width="360">
 
-`sampler` after routing in run `release-1.3`: the four partitions in the
+`sampler` after routing in run `release-1.3-2`: the four partitions in the
 corners of the upper part, the spine between them, the guide macros beside
 the south partitions, and every port on the south edge.
 
 ## Status
 
-Release 1.3 repairs the reset behaviour of the request and result links:
-`req_ready` and `res_valid` are now low from the fall of either reset
-input, as `fill_ready` already was, so no edge takes a transfer once the
-core domain is in reset. Both are their register ANDed with the core
-domain's synchronized reset (`rtl/request_port.sv`, `rtl/result_unit.sv`).
-The partition is unchanged, and the top was laid out again from its
-synthesis. Two flow hooks of the top changed on the way, since the new
-layout needed them (`runs/release_1_3.rst`):
+Release 1.3 is signed off by run `release-1.3-2`: one `make signoff` in a
+fresh clone at commit 09a4e33, from an empty build folder, with 8 threads
+(`runs/release_1_3.rst`). Later commits change only documents and the run
+record.
 
-- The top's scan stitch moves every buffer that serves a scan port alone
-  onto the line from its port to the chain's new end flop
-  (`flow/sampler/scan_stitch.tcl`). The first start left the port buffer
-  of `scan_out[4]` over `u_part3`, where detailed placement could not
-  legalise it.
-- A hook after global routing moves a detoured last buffer of a scan link
-  into a partition to the middle of its stage (`flow/sampler/post_global_route.tcl`).
-  The second start's sign-off found 234.9 ps of slew at SS on
-  `u_part0/scan_in[0]`, against the limit of 227 ps.
-
-Run `release-1.3` of release 1.3 is one fresh clone with
-an empty build folder and 8 threads, in which `make signoff` was started
-three times; the third start, at commit ca2cf4f, redid the top from global
-routing. There:
-
-- `filter_part` ends SIGNOFF PASS in `signoff run --release` with 30 checks
-  passed (second start; the partition was not rebuilt after the first).
-- `sampler` ends SIGNOFF FAIL in `signoff run --release` with 30 checks
-  passed, faults 9 of 9 and goals 5 of 5, and `record` failed on the two
-  figures that the new layout moved by more than 2% from the committed
-  record of release 1.2: cell area 5,512.7 um2 (5,651.3) and synthesized
-  cells 26,550 (27,105). The record (`runs/signoff.csv`) was then renewed
-  from the same build with `signoff run --record` on the checks that give
-  its figures. A working `signoff run` of the top (without `--release`)
-  on the same build then ended SIGNOFF PASS with 31 checks passed, record
-  23 of 23 and its two working faults caught. No whole `signoff run
-  --release` of the top has been made against the renewed record, so
-  release 1.3 is signed off by that working run and the release run's
-  other 30 checks and 9 faults together, not by one release run.
+- `filter_part`: SIGNOFF PASS in `signoff run --release`, 30 checks passed,
+  faults 3 of 3.
+- `sampler`: SIGNOFF PASS in `signoff run --release`, 31 checks passed,
+  faults 9 of 9, goals 5 of 5, record 23 of 23.
 - The project's own checks: 10 of 10 passed (flat timing, targets, reset X,
   FIFO round trip, withdrawn shape, floorplan and scan check and scan
   shift simulation of both levels, scan wiring report).
+
+In release 1.3 `req_ready` and `res_valid` are low from the fall of either
+reset input, as `fill_ready` is, so no edge takes a transfer while the
+core domain is in reset. Each is its register ANDed with the core domain's
+synchronized reset (`rtl/request_port.sv`, `rtl/result_unit.sv`). The
+partition is that of release 1.2.
+
+The top's five core scan chains are balanced. A tail segment of the top's
+own core flops ends each of chains 0 to 3, between `u_part3`'s scan output
+and `scan_out[k]`, and chain 4 holds the rest. The shares (400, 396, 400,
+396 and 2,991) are computed from the partition chains, counted in the
+partition's database, so the five core chains hold 2,992, 2,992, 2,992,
+2,992 and 2,991 flops, and a load takes 2,992 shift cycles, 29.9 us at
+100 MHz. Chain 5 (fill) holds 2,520 flops. The flops of each share are
+chosen by location, in lanes along a route from `u_part3`'s scan pins down
+the spine to the scan-out ports (`flow/sampler/scan_stitch.tcl`,
+`flow/sampler/scan_bands.py`); the specification gives the design in
+section Balanced chains at the top. Two hooks of the top's flow keep the
+scan nets short where placement leaves a buffer astray: the stitch moves
+each buffer that serves a scan port alone onto the line from its port to
+the chain's end flop, and a hook after global routing moves a detoured
+last buffer of a scan link into a partition to the middle of its stage
+(`flow/sampler/post_global_route.tcl`).
 
 Release 1.2 is run `release-1.2` at commit 711e2d6 (`runs/release_1_2.rst`),
 release 1.1 run `release-1.1` at commit 42e0ec7 (`runs/release_1_1.rst`)
@@ -68,36 +62,11 @@ each stays buildable from its commit. Release 1.2's RTL lets the first
 `clk_core` edge after a reset input falls take a request or hand over a
 result, which the testbench now fails.
 
-Release 1.2 balances the top's five core scan chains, and changes only the
-top's flow, checks and faults:
-
-- A tail segment of the top's own core flops now ends each of chains 0 to
-  3, between `u_part3`'s scan output and `scan_out[k]`, and chain 4 keeps
-  the rest. The shares (400, 396, 400 and 396, and 2,991) are computed
-  from the partitions' chains, counted in the partition's database, so
-  the five core chains hold 2,992, 2,992, 2,992, 2,992 and 2,991 flops. A
-  load takes 2,992 shift cycles, 29.9 us at 100 MHz, against 4,583 cycles
-  and 45.8 us, 34.7% less. Chain 5 (fill) keeps its 2,520 flops. The
-  specification gives the design in section Balanced chains at the top.
-- The flops of each share are chosen by location, in lanes along a route
-  from `u_part3`'s scan pins down the spine to the scan-out ports, so no
-  new scan net crosses the die: the longest new hop is 72 um, where
-  release 1.1 had hops of 222 um and four nets of about 283 um from
-  `u_part3` to the ports.
-- The floorplan and scan check groups chains 0 to 4 on `clk_core` and
-  counts each partition chain in the partition's database, so it fails
-  release 1.1's stitch (spread 1,991). Two new faults are planted in every
-  release run, one for its balance item and one for the top's scan shift
-  simulation.
-- The RTL, the scan ports and their pins, the partitions and their
-  database, the outline, macro places, bumps and grid are those of release
-  1.1, and the bench is unchanged.
-
 ## Targets and measured results
 
-Every figure is from run `release-1.3` (third start, commit ca2cf4f),
-except where another run is named. The release 1.2 figure follows in
-parentheses where it moved. SRAM timing rests on the kit's typical-only
+Every figure is from run `release-1.3-2` (commit 09a4e33), except where
+another run is named. The release 1.2 figure (run `release-1.2`) follows
+in parentheses where it moved. SRAM timing rests on the kit's typical-only
 fakeram views, and the top's own timing on the partitions' abstracts, so
 those figures are estimates. Flat timing reads both netlists with their
 SPEF.
@@ -117,19 +86,19 @@ SPEF.
 | `sampler` own cells | about 16,000 | 26,550 synthesized (27,105), 35,921 routed (36,827) |
 | whole design | about 120,000 cells, 36 macros | 143,485 cells, 36 macros (144,391) |
 | die area at RTL freeze | at most 11,548 um2 and 102,541 um2 | 11,548 um2 (107.46 um square), 102,541 um2 (320.22 um square) |
-| start utilization | 54% partition, 52% top, frozen with the outlines | 54.0%, 52.33% of the fixed core |
+| start utilization | 54% partition, 52% top, frozen with the outlines | 54.0%, 52.29% of the fixed core (52.33%) |
 | SLVT share | at most 35% at each level | 34.2% and 23.2% synthesized (24.5%); 26.4% and 13.9% routed (15.0%) |
 | plain channels between partitions | at most 12 um | 4.476 um |
 | static IR drop | 0.5% partition, 2.0% top | 0.238% VSS and 0.215% VDD; 1.32% VSS and 0.93% VDD |
 | power on the `workload` run, TT | none stated | 24.56 mW a partition, 122.6 mW in all (122.7 mW) |
 | DRC, LVS | sign-off | clean at both levels |
 | scan shift through every chain | every chain | 4 of 4 partition chains, 6 of 6 top chains |
-| core scan chains of the top, balanced (release 1.2) | within one flop of each other on a clock | chains 0 to 3 of 2,992 flops (2,592 or 2,596 in the partitions, 400 or 396 at the top), chain 4 of 2,991 (4,583), spread 1 (1,991); chain 5 (fill) 2,520 |
-| shift cycles of a load at 100 MHz | none stated | 2,992 cycles, 29.9 us (4,583 cycles, 45.8 us) |
+| core scan chains of the top, balanced | within one flop of each other on a clock | chains 0 to 3 of 2,992 flops (2,592 or 2,596 in the partitions, 400 or 396 at the top), chain 4 of 2,991, spread 1; chain 5 (fill) 2,520 |
+| shift cycles of a load at 100 MHz | none stated | 2,992 cycles, 29.9 us |
 | scan wiring of the top, routed | none stated | hop length 24,939 um (23,895), scan-only nets 10,322 um on 2,809 nets (9,527 um on 2,628); longest hop the flow stitched 132.1 um, from chain 5's last flop to `scan_out[5]` (72.0 um); longest hop the RTL's link from `scan_in[0]` to `u_part0`, 406.8 um, as before |
 | withdrawn 256x128 shape | in no netlist | none |
-| fill port acceptance, `fill_valid` held high | goal of release 1.1: at least 990 beats per 1,000 `clk_fill` cycles in the lowest of eight windows | 1,000 in every window (594) |
-| pixel rate of a miss-heavy stream | goal of release 1.1: at least 450 per 1,000 cycles | 456 (432) |
+| fill port acceptance, `fill_valid` held high | goal: at least 990 beats per 1,000 `clk_fill` cycles in the lowest of eight windows | 1,000 in every window |
+| pixel rate of a miss-heavy stream | goal: at least 450 per 1,000 cycles | 456 |
 | fill FIFO round trip, `make fifo-round-trip` | one beat a fill cycle with beat 0 held one core cycle | at most 7 fill cycles, 8 behind a held beat 0; full rate up to a hold of two core cycles |
 
 ## Sign-off and the project's checks
@@ -174,8 +143,8 @@ cannot be walked, as it did once on a database with chain 0 cut.
 ## Use
 
 The test command is `bash .ci/run`, which runs `make ci`. In a fresh clone
-with an empty HOME, at commit d6b6302, it passed its 14 steps in 1,127 s on
-this machine while a sign-off run of six jobs shared it (670 s alone at
+with an empty HOME, at commit 5eff64a, it passed its 14 steps in 940 s on
+this machine while run `release-1.3-2` (8 threads) shared it (670 s alone at
 commit b65c796, 760 s at commit 79044a3):
 
 - the model's unit tests and a check that the cases are current,
@@ -235,11 +204,12 @@ used. The flow builds a run-time copy of the ASAP7 platform under
   core edge. A beat 0 that waits three cycles or more loses fill beats
   (`tb/README.rst`, section Fill FIFO round trip).
 - The balanced chains cost scan wire: the hops of all chains add up to
-  24,939 um in release 1.3 against 21,652 um in release 1.1 (15% more).
-  The last hop of chain 5, from `u_fill_fifo/port_entry[235]` to
-  `scan_out[5]`, is 132.1 um. The route of chain 4 turns at the foot of the
-  spine's west edge, so the south strip's flops that it takes fall into a
-  few wide sections there (`flow/sampler/scan_bands.py`).
+  24,939 um in release 1.3 (run `release-1.3-2`) against 21,652 um in
+  release 1.1 (15% more). The last hop of chain 5, from
+  `u_fill_fifo/port_entry[235]` to `scan_out[5]`, is 132.1 um. The route
+  of chain 4 turns at the foot of the spine's west edge, so the south
+  strip's flops that it takes fall into a few wide sections there
+  (`flow/sampler/scan_bands.py`).
 - The scan script that both levels share (`flow/scan/scan_replace.tcl`)
   still removes any driver behind a scan output that it is given, tie or
   not. The top's floorplan hook stops the flow before that on any driver
@@ -253,20 +223,12 @@ used. The flow builds a run-time copy of the ASAP7 platform under
   some of which the clock and ECO scripts use too (FLW-0752 is both the
   stitch's count of moved port buffers and the ECO's count of clock
   drivers), so a number alone does not name the script in a log.
-- The top's SIGNOFF PASS of release 1.3 is a working run; the release
-  run on the same build failed only `record`, which was renewed after it,
-  and no release run has been made against the renewed record.
-- Run `release-1.3` is three starts of `make signoff` in one clone, each
-  after a commit that mended what the previous start stopped on; the
-  third start redid the top from global routing and ran the top's sign-off
-  and the project's checks, and the partition's sign-off of the second
-  start stands. No single run from an empty build folder has been made at
-  commit ca2cf4f.
 - The hook after global routing moves a scan link's last buffer only when
   its stage runs more than a quarter longer than the straight line, a
-  rule chosen for the one case seen. An ECO on the routed database that
-  moves a cell is not available: the detailed router, loaded in a session
-  of its own, took up the whole design.
+  rule chosen for the one case seen (it moves one buffer in run
+  `release-1.3-2`). An ECO on the routed database that moves a cell is not
+  available: the detailed router, loaded in a session of its own, took up
+  the whole design (`runs/release_1_3.rst`).
 - The hold margin at FF is 3.6 ps, on the fill port input `fill_data[246]`
   into its FIFO entry (2.8 ps on `fill_data[28]` in release 1.2); the
   margin on these inputs moves with each placement.
